@@ -1,0 +1,681 @@
+Alyssum-SYNC specification
+==========================
+
+Alyssum-SYNC is the burst timing and frequency synchronizer of one return carrier in a point-to-multipoint hub
+demodulator. It takes complex samples from the converter interface at 320 MS/s, searches for the preamble of every
+burst that the burst MAC announces, estimates the burst's start and coarse frequency, replays the burst from its
+start through a tracking resampler and a carrier loop, and hands soft symbols to the equalizer and FEC decoder on
+the decoder's clock. The hub chip places one copy per carrier.
+
+The block is one flat level, ``alyssum_sync``, in sky130hd with six SRAM macros. The correlator method follows
+"Matched filter time and frequency synchronization method for OFDM systems using PN-sequence preambles" (PIMRC
+2007), Sections II.A and III: a matched filter over one half of a preamble made of two identical PN halves, the
+two half peaks combined noncoherently, and the phase between the two peaks as the coarse frequency.
+
+Operation
+---------
+
+Samples arrive as four lanes per ``clk_smp`` cycle. Every valid cycle is written to the replay buffer and counted
+by the sample counter, which is the block's time base. The burst MAC sends one slot descriptor per expected burst.
+The scheduler queues it, loads the terminal's half-preamble from the PN table, expands it into filter taps and
+hands a search request to the correlator. The correlator warms up its filter ahead of the search window, selects
+the largest combined peak in the window and compares it with the window's mean. The result goes to the tracker in
+descriptor order. The tracker reads the burst back from the replay buffer, runs the timing and carrier loops over
+the preamble and unique word with known symbols and over the data with decisions, and passes one soft symbol per
+strobe to the formatter. The formatter checks the unique word, writes a header and the symbols into the output
+FIFO, and the FIFO delivers them on ``clk_fec``.
+
+On air, a burst is 64 preamble symbols, 16 unique-word symbols and N data symbols. Preamble symbol i carries chip
+``c[i mod 32]`` of the terminal's PN word, and unique-word symbol i carries bit i of the selected unique word. A
+bit of 0 is sent as ``+A(1+j)`` and a bit of 1 as ``-A(1+j)``. Data symbols are QPSK. Symbol i of a burst that
+starts at raw sample p occupies samples ``p + i*sps`` to ``p + (i+1)*sps``, and its pulse peaks at
+``p + (i+0.5)*sps``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - function
+   * - input stage
+     - ``smp_input``
+     - clk_smp
+     - registers the sample port, counts sample cycles, writes the replay buffer, decimates for the correlator
+   * - burst scheduler
+     - ``burst_sched``
+     - clk_smp
+     - descriptor queue (4 entries), sequence numbers, PN load, tap expansion, search requests, result queue
+   * - matched filter
+     - ``corr_mf``
+     - clk_smp, gated
+     - four polyphase lanes of a 4L-tap filter with taps of +1 or -1, in carry-save adder trees
+   * - peak detector
+     - ``corr_peak``
+     - clk_smp, gated
+     - delay line of D outputs, combined peak, window maximum and mean, threshold, CORDIC angle
+   * - tracker control
+     - ``trk_ctrl``
+     - clk_smp
+     - burst sequencing, replay reads, seeds, symbol counting, lag abort, write-back
+   * - timing loop
+     - ``trk_timing``
+     - clk_smp
+     - data-aided maximum-likelihood timing error detector, PI loop filter, symbol NCO
+   * - resampler
+     - ``trk_resamp``
+     - clk_smp
+     - four-tap polyphase interpolator and derivative filter, 16 multipliers
+   * - carrier loop
+     - ``trk_carrier``
+     - clk_smp
+     - derotator, decisions, phase detector, PI filter, phase NCO, sine table
+   * - formatter
+     - ``sym_format``
+     - clk_smp
+     - unique-word check, headers, flags, burst list, write side of the FIFO
+   * - output FIFO
+     - ``sym_fifo``
+     - clk_smp, clk_fec
+     - 512-word asynchronous FIFO on two SRAMs, Gray pointers, flush handshake, first-word fall-through output
+   * - register file
+     - ``ahb_regs``
+     - clk_ahb, clk_smp
+     - AHB-Lite slave, four-phase bridge into clk_smp, registers, table port arbitration
+   * - wrappers
+     - ``sram_512x32``, ``sram_256x32``, ``clock_mux``, ``clock_gate``, ``sync_bit``, ``reset_sync``
+     - all
+     - SRAM macros, clock muxes, clock gates, bit synchronizers, reset synchronizers
+
+Time base
+---------
+
+The sample counter ``sample_count`` (16 bits, wrapping) in ``smp_input`` holds the index that the next valid sample
+cycle will get. The k-th valid sample cycle after reset has index k, and its lane l is raw sample ``4k + l``. Lane 0
+is the earliest sample of a cycle and occupies ``smp_data[15:0]`` (I in the low byte, Q in the high byte). All
+times in the block are sample indices, so a gap in ``smp_valid`` stops time for the whole block. Sample-time
+comparisons use the signed 16-bit difference.
+
+A descriptor accepted at a ``clk_smp`` edge is stamped with ``k_a``, the value of ``sample_count`` ahead of that
+edge, which is the index of a sample cycle taken at the same edge. Its start field S places the preamble's first
+sample at lane 0 of sample cycle ``k_nom = k_a + S``, so the MAC and the block share no counter. The search window
+covers a preamble that starts up to ``H_raw`` raw samples before or after ``4*k_nom``.
+
+Descriptor
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 7:0
+     - terminal
+     - index into the PN and drift tables
+   * - 19:8
+     - start
+     - S, sample cycles from acceptance to the nominal preamble start
+   * - 29:20
+     - length
+     - N, data symbols after the unique word (0 to 1023)
+   * - 31:30
+     - unique word
+     - selects register UW0 to UW3
+
+The minimum lead is ``S >= 160 + H_raw/4``. A descriptor whose filter cannot be warmed up before its window
+opens, because it came too late or because the previous search still holds the filter, is reported by a miss header
+with the late flag. Consecutive preambles must therefore be at least ``m*(4L - 1 + D) + 2*H_raw + 16`` raw samples
+apart (with the symbols below), which a burst of 80 symbols or more at the widest window always meets when the
+bursts do not overlap on air.
+
+Every accepted descriptor gets a 4-bit sequence number, counted from 0 after a ``clk_smp`` reset.
+
+Correlator
+----------
+
+The correlator's decision is specified to the bit and repeated by the reference model.
+
+Decimation and delay. The scheduler derives the decimation m from the SPS register (Q8.16): m = 1 below
+``0x055556``, m = 2 below ``0x0AAAAB``, m = 4 above. The filter sees ``s = SPS >> log2(m)`` samples per chip, so s
+stays between 2.67 and 5.33, and the filter's 4L = 128 taps span at least 24 chips at every supported rate. This
+replaces the plan's decimation from 8.4, under which the span fell to 15 chips at 8.3 samples per symbol. The
+spacing of the two halves on air, in filter samples, is ``D = (32*s_q16 + 0x8000) >> 16``, at most 171, whatever L
+is. Decimated sample n is ``x_d[n] = (x[m*n] + ... + x[m*n + m - 1]) >>> log2(m)`` for I and Q alike, and the
+decimated index n runs modulo 2^16 like the sample counter.
+
+Taps. Chip q of the terminal's PN word is bit q (0 for +1). Tap j, for j = 0 to 127, is
+``h[j] = c[floor((j << 16) / s_q16) mod 32]``. Taps past chip 31 wrap into the start of the half-preamble, which is
+what the second half sends.
+
+Filter. ``y[n] = sum over j of h[j] * x_d[n - 127 + j]`` for I and Q, full precision (16 bits), and
+``y_s[n] = y[n] >>> 7`` (8 bits). The filter peaks when its window starts on a half-preamble.
+
+Combined peak. ``z[n] = yI_s[n]^2 + yQ_s[n]^2 + yI_s[n-D]^2 + yQ_s[n-D]^2`` (17 bits, unsigned).
+
+Window. With ``n_nom = (4*k_nom)/m + 127 + D`` and ``H = H_raw/m``, the window is ``n_nom - H <= n < n_nom + H``.
+The half-width ``H_raw = 8 << WIN`` raw samples, WIN from 0 to 4 (8 to 128). The filter and delay line are enabled
+from filter sample ``n_nom - H - 127 - D - 4`` or earlier, so every z in the window comes from samples of the
+current search. ``sum`` adds every z in the window, and ``mean = sum >> log2(2H)``. ``z_max`` is the largest z in
+the window and n* the earliest n that reaches it.
+
+Decision. The burst is found when ``16*z_max > THRESHOLD*mean`` (THRESHOLD in Q4.4). Otherwise the header
+carries the miss flag and no symbols follow.
+
+Coarse frequency. At n*, with ``a = y_s[n*-D]`` and ``b = y_s[n*]``, the product ``v = conj(a)*b`` has
+``vI = aI*bI + aQ*bQ`` and ``vQ = aI*bQ - aQ*bI``. Its angle comes from a CORDIC in vectoring mode with 20-bit x and
+y and a 16-bit angle in units of 2^-16 cycle. If ``vI < 0``, x and y start as ``-vI`` and ``-vQ`` and the angle as
+``0x8000``. Fourteen iterations i = 0 to 13 follow. When ``y >= 0``, they set ``x += y >>> i``, ``y -= x >>> i`` and
+``angle += ATAN[i]``, otherwise the opposite signs, all from the previous values. ATAN is 8192, 4836, 2555, 1297,
+651, 326, 163, 81, 41, 20, 10, 5, 3, 1. The coarse frequency is ``angle/32`` cycles per symbol, unambiguous within
+1/64.
+
+Timing. The detected start is ``4*k_nom + timing`` raw samples, with ``timing = m*(n* - n_nom)`` (signed, within
+``+-H_raw``).
+
+Sensitivity. Against a 32-chip correlation, the span of 128 filter samples covers 24 chips at s = 5.33, a loss of
+10*log10(32/24) = 1.2 dB at the top of each decimation range, and none at s = 4.0 or below. Decimation by pair
+or quad sums costs no further loss for chips of 2.67 samples or more.
+
+Tracker
+-------
+
+The tracker starts a found burst at preamble symbol 0, whose peak lies at ``4*k_nom + timing + SPS/2`` raw samples,
+with the seed of its terminal, and ends after the last data symbol. It delivers the unique word and data symbols,
+16 + N in all. Preamble and unique word run the loops with known symbols, data with quadrant decisions.
+
+Replay. The tracker reads one sample cycle per clock from the replay buffer and keeps the last two, eight samples
+w[0] to w[7], w[0] being the earliest sample of the previous cycle. It stalls while the formatter has no room, and
+never reads a cycle that the input stage has not written. When the lag between the sample counter and the cycle
+being read reaches 500 cycles, the burst is cut and reported by an abort header.
+
+Symbol NCO. The NCO holds the position of the next symbol in samples from w[0]. Each cycle it subtracts 4, and if
+the position lies in [1, 5) it strobes with lane offset ``floor(position) - 1`` and fractional phase mu, and adds
+the step. The step is SPS plus the drift seed plus the loop correction, and is limited to at least 4.0 samples, so
+a strobe is always followed by a position of at least 1 and the NCO can never leave the window. The start position
+is at least 1. The accumulate, decision and lane-offset update close in one cycle. The lane-offset register is kept
+as four copies, each driving four of the resampler's sixteen multipliers.
+
+Resampler. The four taps w[lane offset] to w[lane offset + 3] feed a cubic interpolator and its derivative, with
+coefficients from a table of 32 phases of mu. The resampler runs one cycle behind the NCO, so its taps always lie
+in the last eight samples.
+
+Timing loop. The detector forms ``e = Re(conj(a) * z')``, where z' is the derotated derivative and a is the known
+symbol or the decision. A PI filter turns e into the loop correction. From resampler output to lane-offset
+register the loop is at most 8 cycles.
+
+Carrier loop. The derotator multiplies the interpolated symbol by ``exp(-j*theta)`` from a sine table. The phase
+detector forms ``Im(z * conj(a))``, and a PI filter drives the phase NCO. The loop starts at
+``f0 = stored + wrap(coarse - stored)``, wrap bringing the difference into [-1/64, 1/64), so the stored offset
+unwraps the coarse estimate instead of adding to it.
+
+Seeds. The drift word of the terminal is read when the tracker starts the burst. A write-back that has not yet
+reached the table is forwarded to that read. At the end of a burst whose unique word passed and which was not cut,
+the loop integrators are written back for its terminal. A burst that was missed, cut or failed its unique word
+writes nothing, so a false alarm or a cut burst cannot corrupt a terminal's stored offset.
+
+.. list-table:: drift word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:16
+     - frequency offset, signed, 2^-20 cycles per symbol
+   * - 15:0
+     - timing drift, signed, 2^-20 samples per symbol
+
+Formatter and output words
+--------------------------
+
+Every accepted descriptor produces a header, followed by its unique-word and data symbols when the burst is found.
+The formatter counts unique-word symbols whose quadrant differs from the expected one, and sets the unique-word
+error flag above ``UWCHECK``. It reserves the header's FIFO entry, writes the 16 unique-word symbols behind it,
+fills in the header when the check is done, and only then makes the header visible to the read side.
+
+.. list-table:: header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - 1 (header)
+   * - 30
+     - miss: no peak passed the threshold, or the search was late
+   * - 29
+     - abort: the burst was cut
+   * - 28
+     - unique-word error on a found burst, late on a miss
+   * - 27:24
+     - sequence number
+   * - 23:16
+     - terminal
+   * - 15:8
+     - timing, signed raw samples from the nominal start
+   * - 7:0
+     - coarse angle, bits 15:8 of the CORDIC angle
+
+.. list-table:: symbol word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - 0 (symbol)
+   * - 30
+     - last symbol of the burst
+   * - 29
+     - unique-word symbol
+   * - 28
+     - slip: the lane offset wrapped at this strobe
+   * - 27:24
+     - mu, four upper bits
+   * - 23:12
+     - Q, signed
+   * - 11:0
+     - I, signed
+
+Cut bursts and flushes. The header of a burst carries its sequence number, and the last header that the decoder
+receives with a sequence number gives that burst's outcome. A burst cut by the replay lag ends with an abort header
+with its sequence number, as the next word. The formatter lists every burst from the time its header is reserved
+until the synchronized read pointer has passed its last word, eight at most, and starts no new burst while eight are
+listed. After a FIFO flush it writes an abort header for every listed burst, oldest first, before anything else.
+
+Output FIFO
+-----------
+
+The FIFO holds 512 words in two 256x32 macros, written on ``clk_smp`` and read on ``clk_fec`` with Gray pointers
+through two-stage synchronizers. The write side publishes its pointer only past complete headers. The read side
+prefetches into a small output queue so that ``sym_valid`` and ``sym_data`` present the oldest word and a word
+moves on every ``clk_fec`` edge with both ``sym_valid`` and ``sym_ready`` high.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - mode
+     - insertion at most
+     - skew at most
+   * - clk_smp
+     - 12.500 ns
+     - 0.375 ns
+     - 0.050 ns
+     - func
+     - 3.5 ns
+     - 0.6 ns
+   * - clk_fec
+     - 11.904 ns
+     - 0.357 ns
+     - 0.050 ns
+     - func
+     - 3.5 ns
+     - 0.8 ns
+   * - clk_ahb
+     - 20.000 ns
+     - 0.600 ns
+     - 0.050 ns
+     - func
+     - 4.0 ns
+     - 0.8 ns
+   * - scan_clk
+     - 40.000 ns
+     - 1.200 ns
+     - 0.050 ns
+     - shift
+     -
+     -
+
+The functional clocks are asynchronous to each other. Each tree starts at a ``clock_mux`` that selects
+``scan_clk`` when ``scan_mode`` is 1. In ``func`` mode ``scan_mode`` and ``scan_en`` are 0, in ``shift`` mode both
+are 1. Each domain has an active-low reset, asserted asynchronously and released through a two-stage synchronizer
+that scan mode bypasses. Only a domain's own reset acts asynchronously on it, and another domain's reset arrives as
+a synchronous flush.
+
+.. list-table:: reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+     - seen at the ports
+   * - rst_smp_n
+     - descriptor and result queues, correlator, tracker, formatter and its list, FIFO write side, registers (to
+       their reset values), sequence numbers
+     - table contents, AHB side
+     - ``desc_ready`` low; the FIFO is flushed on both sides and ``sym_valid`` falls at a ``clk_fec`` edge; bus
+       accesses end with an ERROR response; queued and running bursts produce no header
+   * - rst_fec_n
+     - FIFO read side and output queue
+     - everything on clk_smp
+     - ``sym_valid`` low at once; the write side flushes, cuts the running burst, and writes an abort header for
+       every listed burst before the next burst
+   * - rst_ahb_n
+     - AHB slave and the bus side of the bridge
+     - registers, tables, traffic
+     - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY; an access in flight on clk_smp completes there and its
+       acknowledge is dropped
+
+No port accepts a transfer while the logic behind it is in reset: ``desc_ready`` is low from the assertion of
+``rst_smp_n`` until two ``clk_smp`` edges after its release, and ``sym_valid`` is low until the FIFO has words
+written after the flush. The bridge's held address and data and the SRAM address and data registers have no reset,
+and the SRAM enables clear synchronously, so a reset never changes a macro input between clock edges.
+
+Register map
+------------
+
+Registers are on ``clk_smp`` and are reached through the bridge. Accesses are 32 bits wide. A byte or halfword
+access, an address in 0xC00 to 0xFFF, or any access while ``clk_smp`` is in reset completes with an ERROR
+response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0x0
+     - [0] enable: descriptors are accepted
+   * - 0x004
+     - SPS
+     - RW
+     - 0x050000
+     - [23:0] samples per symbol, Q8.16, 0x043333 (4.2) to 0x10CCCD (16.8)
+   * - 0x008
+     - SEARCH
+     - RW
+     - 0x230
+     - [7:0] THRESHOLD, Q4.4; [10:8] WIN, half-width ``8 << WIN`` raw samples
+   * - 0x00C
+     - TLOOP
+     - RW
+     - 0x84
+     - [3:0] timing loop proportional shift; [7:4] integral shift
+   * - 0x010
+     - CLOOP
+     - RW
+     - 0x84
+     - [3:0] carrier loop proportional shift; [7:4] integral shift
+   * - 0x014
+     - UWCHECK
+     - RW
+     - 0x2
+     - [4:0] unique-word symbol errors allowed
+   * - 0x020 to 0x02C
+     - UW0 to UW3
+     - RW
+     - 0x0
+     - [15:0] unique word, bit i for symbol i
+   * - 0x030
+     - STATUS
+     - RO
+     - 0x0
+     - [2:0] descriptors queued; [3] correlator busy; [4] tracker busy; [13:8] bursts listed in the FIFO
+   * - 0x034
+     - HEADERS
+     - RO
+     - 0x0
+     - [15:0] headers written
+   * - 0x038
+     - MISSES
+     - RO
+     - 0x0
+     - [15:0] miss headers written
+   * - 0x03C
+     - ABORTS
+     - RO
+     - 0x0
+     - [15:0] abort headers written
+   * - 0x400 to 0x7FC
+     - PN table
+     - RW
+     - kept
+     - entry t at 0x400 + 4t, chip q in bit q
+   * - 0x800 to 0xBFC
+     - drift table
+     - RW
+     - kept
+     - entry t at 0x800 + 4t, the drift word
+
+SPS, SEARCH and the unique words may change only while no descriptor is queued or running. Other register addresses
+below 0x400 read as zero and ignore writes.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - port 0
+     - port 1
+     - use
+   * - ``u_replay_lo``, ``u_replay_hi``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - clk_smp, sample write
+     - clk_smp, tracker read
+     - 512 sample cycles, lanes 0-1 and 2-3
+   * - ``u_pn_table``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - clk_smp, bus access
+     - clk_smp, PN load
+     - one half-preamble per terminal
+   * - ``u_drift_table``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - clk_smp, write-back and bus access
+     - clk_smp, seed read
+     - drift word per terminal
+   * - ``u_fifo_lo``, ``u_fifo_hi``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - clk_smp, word write
+     - clk_fec, word read
+     - output FIFO, entries 0-255 and 256-511
+
+The wrappers register the macro inputs and the read data, so a read returns its word three rising edges after the
+address is presented. Read data leaves the macro after the falling edge, which leaves half a period for the macro's
+output path. The macros have typical Liberty only, so their timing figures are estimates and carry a 10% derate.
+
+Port sharing. On the drift table a write-back has priority over a bus access. A bus access to either table waits
+one cycle when port 1 reads the same entry in the same cycle, so a PN load or seed read that meets a bus write of
+its entry returns the word before the write. The order of a write-back and a waiting bus write to the same entry is
+write-back first, so the bus word stays in the table.
+
+Unit boundaries
+---------------
+
+The signals between units, named as the top level connects them. All are on clk_smp unless noted, and every unit
+takes its domain's synchronized reset ``rst_n``.
+
+Input stage to correlator, scheduler and tracker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - bits
+     - meaning
+   * - ``sample_count``
+     - 16
+     - index of the next valid sample cycle
+   * - ``decim_valid``
+     - 1
+     - four decimated samples are presented
+   * - ``decim_index``
+     - 16
+     - decimated index n of lane 0; lanes carry n to n+3
+   * - ``decim_i``, ``decim_q``
+     - 4 x 8
+     - decimated samples, lane k in bits 8k+7:8k
+   * - ``replay_write_enable``, ``replay_write_address``, ``replay_write_lo``, ``replay_write_hi``
+     - 1, 9, 32, 32
+     - port 0 of both replay macros
+   * - ``decimation``
+     - 2, in
+     - log2(m), from the scheduler
+
+Scheduler to correlator (search request, valid/ready) and back (result, valid only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - bits
+     - meaning
+   * - ``search_valid``, ``search_ready``
+     - 1, 1
+     - a request is taken when both are high; the correlator copies the taps then
+   * - ``search_taps``
+     - 128
+     - tap signs, bit j set for -1
+   * - ``search_negative``
+     - 8
+     - number of -1 taps
+   * - ``search_nominal``
+     - 16
+     - ``n_nom``
+   * - ``search_delay``
+     - 8
+     - D
+   * - ``search_decimation``
+     - 2
+     - log2(m)
+   * - ``search_window``, ``search_threshold``
+     - 3, 8
+     - WIN and THRESHOLD at the time of the request
+   * - ``found_valid``
+     - 1
+     - one-cycle pulse, one per request
+   * - ``found_hit``, ``found_late``
+     - 1, 1
+     - threshold passed; the window could not be warmed up
+   * - ``found_timing``
+     - 8
+     - signed raw samples, ``m*(n* - n_nom)``
+   * - ``found_angle``
+     - 16
+     - CORDIC angle
+   * - ``correlator_busy``
+     - 1
+     - a request is being served
+
+Scheduler to tracker (result queue, valid/ready): ``result_valid``, ``result_ready``, ``result_sequence`` (4),
+``result_terminal`` (8), ``result_unique_word`` (2), ``result_length`` (10), ``result_hit``, ``result_late``,
+``result_nominal`` (16, ``k_nom``), ``result_timing`` (8), ``result_angle`` (16), ``result_chips`` (32, the PN
+word).
+
+Tables. The scheduler drives ``pn_read_enable`` and ``pn_read_address`` (8) and receives ``pn_read_data`` (32). The
+tracker drives ``drift_read_enable`` and ``drift_read_address`` (8), receives ``drift_read_data`` (32), and requests
+write-backs with ``writeback_valid``, ``writeback_ready``, ``writeback_terminal`` (8) and ``writeback_data`` (32);
+``writeback_ready`` is high in the cycle that the register file presents the write to the table wrapper. The
+register file also sees both read enables and addresses for the cross-port compare. The tracker reads the replay
+buffer with ``replay_read_enable`` and ``replay_read_address`` (9) and receives ``replay_read_lo`` and
+``replay_read_hi`` (32 each).
+
+Tracker to formatter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - bits
+     - meaning
+   * - ``burst_valid``, ``burst_ready``
+     - 1, 1
+     - a new burst, taken when both are high
+   * - ``burst_sequence``, ``burst_terminal``, ``burst_hit``, ``burst_late``, ``burst_timing``, ``burst_angle``
+     - 4, 8, 1, 1, 8, 8
+     - header fields (angle: bits 15:8)
+   * - ``burst_unique_word``, ``burst_length``
+     - 16, 10
+     - the pattern to check and N
+   * - ``symbol_valid``
+     - 1
+     - a symbol; the formatter always takes it
+   * - ``symbol_i``, ``symbol_q``
+     - 12, 12
+     - derotated soft symbol
+   * - ``symbol_last``, ``symbol_unique``, ``symbol_slip``
+     - 1, 1, 1
+     - last symbol of the burst, unique-word symbol, lane offset wrapped at this strobe
+   * - ``symbol_mu``
+     - 4
+     - mu, four upper bits
+   * - ``symbol_room``
+     - 1
+     - the formatter can take at least 32 more symbols; the tracker starts replay cycles only while it is high
+   * - ``burst_cut``
+     - 1
+     - pulse from the tracker: the running burst ended early by replay lag
+   * - ``format_flush``
+     - 1
+     - pulse from the formatter: the FIFO was flushed; the tracker drops the running burst
+   * - ``unique_word_done``, ``unique_word_pass``
+     - 1, 1
+     - the check result, for the write-back decision
+
+Formatter and FIFO, on clk_smp: ``fifo_write_enable``, ``fifo_write_address`` (9), ``fifo_write_data`` (32),
+``fifo_commit`` (the pointer past the last word that may be read, 10 bits), ``fifo_read_pointer`` (10, synchronized
+back), ``fifo_flush`` (pulse when a flush starts) and ``fifo_flush_busy`` (writes are held off). The FIFO's read
+side drives ``sym_valid`` and ``sym_data`` and takes ``sym_ready`` on clk_fec.
+
+Register file to units: ``cfg_enable``, ``cfg_sps`` (24), ``cfg_threshold`` (8), ``cfg_window`` (3),
+``cfg_timing_kp``, ``cfg_timing_ki``, ``cfg_carrier_kp``, ``cfg_carrier_ki`` (4 each), ``cfg_uw_errors`` (5),
+``cfg_unique_word0`` to ``cfg_unique_word3`` (16 each). Status into it: ``status_queued`` (3),
+``status_correlator_busy``, ``status_tracker_busy``, ``status_listed`` (6), and the pulses ``count_header``,
+``count_miss`` and ``count_abort`` from the formatter.
+
+Test
+----
+
+Full scan with eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) of muxed scan flip-flops, swapped after the
+floorplan and stitched by location after the first global placement. Each hop between domains goes through a
+negative-level lockup latch clocked by the launching domain. Every chain starts and ends on clk_smp registers and
+never on a synchronizer's first stage. The RTL has the scan ports, with ``scan_out`` tied low until stitching. Clock
+gates take ``scan_en`` as their test enable.
+
+Floorplan
+---------
+
+The core is sized for 46% standard-cell utilization of the core area less the macro footprints, about 1.6:1 wide
+east-west. The sign-off figure, which counts the macros, is reported beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place
+     - orientation
+     - read port faces
+   * - replay lo, hi
+     - south edge, west two thirds, side by side
+     - R0
+     - north, the tracker
+   * - FIFO lo
+     - south-east corner
+     - R0
+     - north, the clk_fec output logic
+   * - FIFO hi
+     - north-east corner
+     - MX
+     - south, the clk_fec output logic
+   * - PN table, drift table
+     - north edge, centre
+     - MX
+     - south, scheduler and tracker
+
+Macros with pins on facing edges stand at least 60 um apart. Samples and ``clk_smp`` enter on the west side,
+symbols and ``clk_fec`` leave on the east, descriptors and the AHB bus are on the north side and the scan pins on
+the south. Signals use met1 to met4, the power grid met4 and met5.
