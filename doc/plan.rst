@@ -679,3 +679,31 @@ east-west. The sign-off figure, which counts the macros, is reported beside it.
 Macros with pins on facing edges stand at least 60 um apart. Samples and ``clk_smp`` enter on the west side,
 symbols and ``clk_fec`` leave on the east, descriptors and the AHB bus are on the north side and the scan pins on
 the south. Signals use met1 to met4, the power grid met4 and met5.
+
+Sizes and margins
+-----------------
+
+Replay depth. The tracker can start a burst only after its search window has closed, which is
+``m*(4L - 1 + D) + 2*H_raw`` raw samples after the earliest possible preamble start, plus about 30 cycles of filter,
+peak and CORDIC pipeline. The largest case is SPS 16.8 (m = 4, s = 4.2, D = 134) with the widest window: 1,044 +
+256 raw samples, or 325 cycles, and about 355 cycles with the pipeline. The lag limit of 500 cycles in the 512-cycle
+buffer leaves 145 cycles (1.8 us) for a stalled decoder at that rate, and more at the higher symbol rates, where the
+lag at start is 170 cycles or less.
+
+Output FIFO. At 76.2 Mbaud the 512 words hold 6.7 us of symbols, on top of the replay margin above.
+
+Matched filter. 4L = 128 taps over 131 samples of history per lane. The delay line holds D = 171 filter samples at
+most, the value at s = 5.33.
+
+Symbol NCO. The position holds 3 integer and 16 fraction bits, and SPS is Q8.16, so the step resolution is 1.5e-5
+samples. With the step limited to 4.0 samples and at most 16.8, one strobe falls in a cycle at most.
+
+Core. The first synthesis sets the standard-cell area. At the planned 0.55 mm2 and 46% of the core less the six
+macros (1.332 mm2), the core is 2.53 mm2, about 2,010 by 1,260 um. The south edge then holds both replay macros
+(683.1 um each) and FIFO lo (479.8 um) with two 60 um channels in 1,966 um, and the north edge holds the PN and
+drift tables (479.8 um each) west of centre and FIFO hi in the north-east corner, each pair 60 um or more apart.
+The band between the south macros (416.5 um high) and the north macros (397.5 um) is about 440 um high.
+
+Ports. Input budgets leave 12.5 - 5.0 - 0.375 = 7.1 ns for the sample path into the input-stage registers, 5.2 ns
+for the descriptor path, and on clk_fec 6.1 ns from the output register to ``sym_data``. Every port is registered
+at the boundary, so these paths hold a register and a buffer.
