@@ -134,6 +134,11 @@ bursts do not overlap on air.
 
 Every accepted descriptor gets a 4-bit sequence number, counted from 0 after a ``clk_smp`` reset.
 
+The scheduler holds four descriptors and four results, a result entry being taken when the correlator accepts the
+search. A search therefore waits while the tracker is more than three bursts behind, and its descriptor can turn
+late for that reason. With three descriptors queued, ``desc_ready`` alternates between high and low, and a fourth is
+still accepted.
+
 Correlator
 ----------
 
@@ -226,6 +231,23 @@ writes nothing, so a false alarm or a cut burst cannot corrupt a terminal's stor
      - frequency offset, signed, 2^-20 cycles per symbol
    * - 15:0
      - timing drift, signed, 2^-20 samples per symbol
+
+Loop gains. The timing detector output ``e_t`` is in 1/16 of a sample unit per sample, with a = +-1 +-j. Each
+error moves the next step once by ``e_t * 4^oct * 2^-(kp+9)`` samples and the drift by
+``e_t * 4^oct * 2^-(ki+15)`` samples per symbol, where oct is 0 below 8 samples per symbol, 1 from 8 to 16 and 2
+above, to offset the detector gain that falls with sps squared. The carrier detector output ``e_c`` is in 1/16 of a
+sample unit. Each error moves the phase by ``e_c * 2^-(kp+13)`` cycles and the frequency by ``e_c * 2^-(ki+14)``
+cycles per symbol. At amplitude 48 and the reset values, the carrier loop has Kp = 0.074 and Ki = 0.0023, and the
+timing loop corrects about 0.04 of the timing error per symbol. These pull in a frequency error of 1/128 cycle per
+symbol, 1.5 samples of timing error and any starting phase within the preamble. The carrier phase starts from the
+first two preamble symbols, to the nearest eighth of a cycle.
+
+Output scaling. Soft symbols are 16 times the sample scale (about 768 at amplitude 48), saturated to 12 bits.
+
+Burst order. A found burst's header is handed to the formatter once the loops are loaded and the previous burst's
+last symbol is out. A seed is read when the tracker takes the result, which may be while the previous burst still
+runs. If that burst is of the same terminal, setup waits for its unique-word outcome and takes its integrators.
+There are at least 8 cycles between one burst's last strobe and the next burst's first.
 
 Formatter and output words
 --------------------------
@@ -402,12 +424,12 @@ response.
      - TLOOP
      - RW
      - 0x84
-     - [3:0] timing loop proportional shift; [7:4] integral shift
+     - [3:0] timing loop proportional shift kp; [7:4] integral shift ki (see Loop gains)
    * - 0x010
      - CLOOP
      - RW
      - 0x84
-     - [3:0] carrier loop proportional shift; [7:4] integral shift
+     - [3:0] carrier loop proportional shift kp; [7:4] integral shift ki (see Loop gains)
    * - 0x014
      - UWCHECK
      - RW
