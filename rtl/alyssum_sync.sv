@@ -240,6 +240,7 @@ module alyssum_sync (
     burst_sched u_burst_sched (
         .clk                (smp_clock),
         .rst_n              (smp_rst_n),
+        .scan_en            (scan_en),
         .desc_valid         (desc_valid),
         .desc_data          (desc_data),
         .desc_ready         (desc_ready),
