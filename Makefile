@@ -1,0 +1,68 @@
+DESIGN_TOP := alyssum_sync
+THREADS := 4
+
+# sources from design.json; RTL_FILES=... on the command line overrides them
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+FLOW_STAGES := floorplan scan_swap global_place stitch detail_place
+
+# process kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB := $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+TYPICAL_LIB := $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+FAST_LIB := $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+MACRO_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+MACRO_LEFS := $(foreach macro,$(MACROS),$(MACRO_DIR)/lef/$(macro).lef)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(FLOW_DIR)/lib/$(macro)_TT_1p8V_25C.lib)
+
+export DESIGN_TOP THREADS RTL_FILES SYNTH_DIR FLOW_DIR PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB TYPICAL_LIB FAST_LIB
+export MACRO_LEFS MACRO_LIBS
+
+include flow/settings.mk
+
+.PHONY: all ci synth floorplan place timing check image equivalence early clean FORCE
+all: place
+
+# continuous integration: the flow through placement, its checks and the equivalence of its netlist
+ci: check equivalence early
+
+floorplan: $(FLOW_DIR)/floorplan/floorplan.odb
+place: $(FLOW_DIR)/detail_place/detail_place.odb
+timing: $(FLOW_DIR)/detail_place/timing_func.rpt $(FLOW_DIR)/detail_place/timing_shift.rpt
+image: runs/placed.png
+
+# the macro views' 0.04 ns slew limit on address and mask pins stops repair; constraints/memories.sdc bounds them
+$(FLOW_DIR)/lib/%.lib: $(MACRO_DIR)/lib/%.lib
+	@mkdir -p $(dir $@)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# stamps change only when the content of a stage's inputs changes, so make restarts from that stage
+%.inputs: FORCE
+	@mkdir -p $(dir $@)
+	@{ echo "$(STAMP_WORDS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis, layout stages, timing at placement and equivalence
+include tools/tools.mk
+
+# floorplan and scan targets of the plan, held on the placed design
+check: $(FLOW_DIR)/detail_place/detail_place.odb
+	python3 flow/check_floorplan.py $(FLOW_DIR)/detail_place/detail_place.def flow/settings.mk $(SC_LEF) $(MACRO_LEFS)
+
+# constraints and taps of the placed design, with ideal clocks
+early: $(FLOW_DIR)/detail_place/detail_place.odb
+	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/detail_place/detail_place.def
+
+# picture of the placed design
+runs/placed.png: $(FLOW_DIR)/detail_place/detail_place.odb flow/picture.py
+	klayout -zz -r flow/picture.py -rd def_file=$(FLOW_DIR)/detail_place/detail_place.def \
+	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd out=$@ -rd width=1000 -rd height=640
+
+clean:
+	rm -rf $(SYNTH_DIR) $(addprefix $(FLOW_DIR)/,$(FLOW_STAGES) equivalence lib)

@@ -1,0 +1,7 @@
+# north, AHB-Lite fabric
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}[at_mean_arrival $ahb_clock] -max 11.000 $ahb_inputs
+set_input_delay {*}[at_mean_arrival $ahb_clock] -min 0.000 $ahb_inputs
+set_output_delay {*}[at_mean_arrival $ahb_clock] -max 10.000 $ahb_outputs
+set_output_delay {*}[at_mean_arrival $ahb_clock] -min 0.000 $ahb_outputs

@@ -1,0 +1,22 @@
+set stage_dir $::env(FLOW_DIR)/detail_place
+
+source flow/liberty.tcl
+read_db $::env(FLOW_DIR)/stitch/stitch.odb
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# slew, load and fanout, scan_en's buffer tree among them
+estimate_parasitics -placement
+repair_design
+
+# tie cells beside some cells break a well rule, so they keep a site free on each side
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+file mkdir $stage_dir
+write_db $stage_dir/detail_place.odb
+write_def $stage_dir/detail_place.def
+write_verilog $stage_dir/$::env(DESIGN_TOP).v

@@ -1,0 +1,63 @@
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($micron)}]
+set core_bottom [expr {[$core yMin] / double($micron)}]
+set core_right [expr {[$core xMax] / double($micron)}]
+set core_top [expr {[$core yMax] / double($micron)}]
+set grid_step 0.005
+
+proc on_grid {value step} {
+    expr {round($value / $step) * $step}
+}
+
+# south edge: replay lo and hi side by side from the west corner, read ports up to the tracker
+set replay_lo_x $core_left
+set replay_hi_x [expr {$replay_lo_x + $replay_width + $spacing}]
+
+# east corners: FIFO lo with its read port up, FIFO hi mirrored so its read port faces down, the output logic between
+set fifo_x [expr {$core_right - $table_width}]
+set fifo_hi_y [expr {$core_top - $table_height}]
+
+# north edge: the two tables mirrored, read ports down to the scheduler and tracker, centred but kept a channel
+# away from FIFO hi
+set pair_width [expr {2 * $table_width + $spacing}]
+set pn_x [expr {($core_left + $core_right - $pair_width) / 2}]
+set pn_x [expr {min($pn_x, $fifo_x - $spacing - $pair_width)}]
+set drift_x [expr {$pn_x + $table_width + $spacing}]
+
+set placements [list \
+    $replay_lo $replay_lo_x $core_bottom R0 \
+    $replay_hi $replay_hi_x $core_bottom R0 \
+    $fifo_lo $fifo_x $core_bottom R0 \
+    $fifo_hi $fifo_x $fifo_hi_y MX \
+    $pn_table $pn_x $fifo_hi_y MX \
+    $drift_table $drift_x $fifo_hi_y MX]
+foreach {name x y orientation} $placements {
+    set x [on_grid $x $grid_step]
+    set y [on_grid $y $grid_step]
+    set inst [$block findInst $name]
+    $inst setOrient $orientation
+    $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "macros: %-22s %-4s at %9.3f %9.3f, top edge %9.3f" $name $orientation \
+        [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}] [expr {[$box yMax] / double($micron)}]]
+}
+
+# halos keep cells off the macro edges, where the pins need routing room
+set halo [expr {round($::env(MACRO_HALO) * $micron)}]
+foreach {name x y orientation} $placements {
+    set box [[$block findInst $name] getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# channels between facing macros take buffers only
+proc channel {block first second micron} {
+    set one [[$block findInst $first] getBBox]
+    set two [[$block findInst $second] getBBox]
+    set blockage [odb::dbBlockage_create $block [$one xMax] [$one yMin] [$two xMin] [$one yMax]]
+    $blockage setSoft
+}
+channel $block $replay_lo $replay_hi $micron
+channel $block $pn_table $drift_table $micron
+channel $block $drift_table $fifo_hi $micron

@@ -1,0 +1,30 @@
+# pins by side, each on the stretch of edge that faces its logic and no macro
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($micron)}]
+set die_height [expr {[$die yMax] / double($micron)}]
+set reach 20
+set west_low [expr {[[[$block findInst $replay_lo] getBBox] yMax] / double($micron) + $reach}]
+set east_low [expr {[[[$block findInst $fifo_lo] getBBox] yMax] / double($micron) + $reach}]
+set east_high [expr {[[[$block findInst $fifo_hi] getBBox] yMin] / double($micron) - $reach}]
+set north_high [expr {[[[$block findInst $pn_table] getBBox] xMin] / double($micron) - $reach}]
+set south_low [expr {[[[$block findInst $replay_hi] getBBox] xMax] / double($micron) + $reach}]
+set south_high [expr {[[[$block findInst $fifo_lo] getBBox] xMin] / double($micron) - $reach}]
+
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] {
+        lappend names [get_name $port]
+    }
+    return $names
+}
+
+set west [port_names {clk_smp rst_smp_n smp_valid smp_data[*]}]
+set east [port_names {clk_fec rst_fec_n sym_valid sym_data[*] sym_ready}]
+set north [port_names {clk_ahb rst_ahb_n desc_valid desc_data[*] desc_ready ahb_*}]
+set south [port_names {scan_clk scan_mode scan_en scan_in[*] scan_out[*]}]
+
+set_io_pin_constraint -pin_names $west -region left:[format %.2f $west_low]-[format %.2f [expr {$die_height - $reach}]]
+set_io_pin_constraint -pin_names $east -region right:[format %.2f $east_low]-[format %.2f $east_high]
+set_io_pin_constraint -pin_names $north -region top:[format %.2f $reach]-[format %.2f $north_high]
+set_io_pin_constraint -pin_names $south -region bottom:[format %.2f $south_low]-[format %.2f $south_high]
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)

@@ -1,0 +1,23 @@
+# supplies, the SRAMs' vccd1 and vssd1 included
+add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
+add_global_connection -net VPWR -pin_pattern {^VPB$}
+add_global_connection -net VPWR -pin_pattern {^vccd1$}
+add_global_connection -net VGND -pin_pattern {^VGND$} -ground
+add_global_connection -net VGND -pin_pattern {^VNB$}
+add_global_connection -net VGND -pin_pattern {^vssd1$}
+global_connect
+set_voltage_domain -power VPWR -ground VGND
+
+# core: rails on met1, straps on met4 up and met5 across
+define_pdn_grid -name core -pins met5
+add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core -layer met4 -width 1.60 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core -layer met5 -width 1.60 -pitch 27.20 -offset 13.60
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+# macros: the core's met5 straps run on across each SRAM, which has no met5 of its own, and land on its met4 ring
+define_pdn_grid -name memories -macro -cells {sky130_sram_.*} -orient {R0 MX MY R180} -halo 2.0 -grid_over_boundary
+add_pdn_connect -grid memories -layers {met4 met5}
+
+pdngen

@@ -1,0 +1,30 @@
+# synthesis
+DONT_USE_CELLS := *probe* *lpflow* *sdlclkp* *dlclkp* *dlx* *dlrtn* *dlrtp* *dlrbn* *dlrbp* *dlygate* *dlymetal* \
+    *clkdlybuf* *sdf* *sedf* *edfx* *dfxbp* *dfrbp* *dfsbp* *dfbb* *dfrtn*
+
+# floorplan
+export CORE_UTILIZATION := 46
+# timing-driven global placement buffers and resizes; it added 10.4% to the cell area on the first full run
+export PLACE_AREA_GROWTH := 1.10
+export CORE_ASPECT := 1.6
+export CORE_MARGIN := 10
+export MACRO_SPACING := 60
+export MACRO_TOP_GRID := 6.9
+export MACRO_TOP_OFFSET := 0.8
+export MACRO_HALO := 10
+export PLACE_SITE := unithd
+export TAP_CELL := sky130_fd_sc_hd__tapvpwrvgnd_1
+export TAP_DISTANCE := 14
+export PIN_LAYER_HORIZONTAL := met3
+export PIN_LAYER_VERTICAL := met2
+
+# routing layers
+export MIN_ROUTING_LAYER := met1
+export MAX_ROUTING_LAYER := met4
+
+# placement
+export PLACE_DENSITY := 0.60
+
+# scan
+export SCAN_CHAINS := 8
+export LOCKUP_CELL := sky130_fd_sc_hd__dlxtn_1

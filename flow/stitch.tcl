@@ -1,0 +1,203 @@
+set stage_dir $::env(FLOW_DIR)/stitch
+
+source flow/liberty.tcl
+read_db $::env(FLOW_DIR)/global_place/global_place.odb
+read_sdc constraints/func.sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+set lockup_master [$db findMaster $::env(LOCKUP_CELL)]
+set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
+
+# clock domain of a register: follow its clock back through buffers and gates to the clock mux of its tree
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc domain_of {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return none
+        }
+        set inst [$driver getInst]
+        if {[regexp {u_clk_(smp|fec|ahb)_mux} [$inst getName] -> domain]} {
+            return clk_$domain
+        }
+        set next NULL
+        foreach pin {CLK A A0} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                set next [$iterm getNet]
+                break
+            }
+        }
+        if {$next eq "NULL"} {
+            return none
+        }
+        set net $next
+    }
+    return none
+}
+proc first_stage {flop} {
+    regexp {\.stage1(\$|$)} [$flop getName]
+}
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# scan flops with their domain and place
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+        lassign [centre $inst] x y
+        lappend flops [list $inst [domain_of $inst] $x $y]
+    }
+}
+set unknown [llength [lsearch -all -index 1 $flops none]]
+if {$unknown} {
+    error "stitch: $unknown scan flops reach no clock mux"
+}
+
+# serpentine order: bands of rows, alternately west-east and east-west; upward, or downward with reverse
+set band [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+proc serpentine {flops band upward} {
+    set keyed {}
+    foreach flop $flops {
+        set row [expr {[lindex $flop 3] / $band}]
+        set x [expr {$row % 2 ? -[lindex $flop 2] : [lindex $flop 2]}]
+        lappend keyed [list $row $x $flop]
+    }
+    set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+    if {!$upward} {
+        set ordered [lreverse $ordered]
+    }
+    return $ordered
+}
+
+# stripes of equal flop count from west to east, one chain each: clk_smp flops of the stripe's west half go
+# north, the other domains follow, and the east half's clk_smp flops come back south to the scan pins
+set by_x [lsort -integer -index 2 $flops]
+set total [llength $by_x]
+set chain_lists {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $total / $chains}]
+    set last [expr {($chain + 1) * $total / $chains - 1}]
+    set stripe [lrange $by_x $first $last]
+    set main [lsearch -all -inline -index 1 $stripe clk_smp]
+    set middle [expr {[llength $main] / 2}]
+    set main [lsort -integer -index 2 $main]
+    set order [serpentine [lrange $main 0 [expr {$middle - 1}]] $band 1]
+    foreach domain {clk_fec clk_ahb} {
+        lappend order {*}[serpentine [lsearch -all -inline -index 1 $stripe $domain] $band 1]
+    }
+    lappend order {*}[serpentine [lrange $main $middle end] $band 0]
+
+    # ends on clk_smp registers that are no synchronizer's first stage
+    foreach end {0 end} {
+        set flop [lindex $order $end]
+        if {[lindex $flop 1] eq "clk_smp" && ![first_stage [lindex $flop 0]]} {
+            continue
+        }
+        set candidates [lsearch -all -index 1 $order clk_smp]
+        if {$end eq "end"} {
+            set candidates [lreverse $candidates]
+        }
+        foreach index $candidates {
+            if {![first_stage [lindex $order $index 0]]} {
+                set flop [lindex $order $index]
+                set order [lreplace $order $index $index]
+                if {$end eq "end"} {
+                    lappend order $flop
+                } else {
+                    set order [linsert $order 0 $flop]
+                }
+                break
+            }
+        }
+    }
+    lappend chain_lists $order
+}
+
+# stitch; a domain hop passes a negative-level latch on the launching clock, which holds the bit for half a cycle
+set lockups 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set order [lindex $chain_lists $chain]
+    set source [$block findNet "scan_in\[$chain\]"]
+    set source_domain clk_smp
+    set previous NULL
+    foreach flop $order {
+        lassign $flop inst domain x y
+        if {$previous ne "NULL" && $domain ne $source_domain} {
+            set lockup [odb::dbInst_create $block $lockup_master scan_lockup_${chain}_$lockups]
+            set latched [odb::dbNet_create $block scan_lockup_${chain}_${lockups}_q]
+            [$lockup findITerm D] connect $source
+            [$lockup findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+            [$lockup findITerm Q] connect $latched
+            lassign [centre $previous] px py
+            $lockup setLocation $px $py
+            $lockup setPlacementStatus PLACED
+            set source $latched
+            incr lockups
+        }
+        [$inst findITerm SCD] connect $source
+        set output [$inst findITerm Q]
+        if {[$output getNet] eq "NULL"} {
+            set net [odb::dbNet_create $block scan_chain_[$inst getId]_q]
+            $output connect $net
+        }
+        set source [$output getNet]
+        set source_domain $domain
+        set previous $inst
+    }
+
+    # scan_out was tied low in the RTL: its tie logic goes, and a buffer drives it from the last flop
+    set port_net [$block findNet "scan_out\[$chain\]"]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            $iterm disconnect
+            while {$driver ne "NULL"} {
+                set next NULL
+                set loads 0
+                foreach other [$driver getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                        set loads [expr {$loads + [llength [[$other getNet] getITerms]] - 1 + [llength [[$other getNet] getBTerms]]}]
+                    }
+                }
+                if {$loads > 0} break
+                foreach other [$driver getITerms] {
+                    if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+                        set next [driver_of [$other getNet]]
+                    }
+                }
+                odb::dbInst_destroy $driver
+                set driver [expr {$next eq "NULL" ? "NULL" : [$next getInst]}]
+            }
+        }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_driver_$chain]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $port_net
+    lassign [centre $previous] px py
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    set domains {}
+    foreach flop $order {
+        dict incr domains [lindex $flop 1]
+    }
+    puts "stitch: chain $chain, [llength $order] flops ($domains), from [[lindex $order 0 0] getName] to [$previous getName]"
+}
+global_connect
+puts "stitch: $lockups lockup latches"
+
+file mkdir $stage_dir
+write_db $stage_dir/stitch.odb
+write_def $stage_dir/stitch.def
