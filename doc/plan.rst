@@ -157,7 +157,8 @@ Taps. Chip q of the terminal's PN word is bit q (0 for +1). Tap j, for j = 0 to 
 what the second half sends.
 
 Filter. ``y[n] = sum over j of h[j] * x_d[n - 127 + j]`` for I and Q, full precision (16 bits), and
-``y_s[n] = y[n] >>> 7`` (8 bits). The filter peaks when its window starts on a half-preamble.
+``y_s[n]`` is bits 14:7 of ``y[n]``, an 8-bit two's-complement value. It equals ``y[n] >>> 7`` except at
+``y[n] = 16384``, which wraps to -128. The filter peaks when its window starts on a half-preamble.
 
 Combined peak. ``z[n] = yI_s[n]^2 + yQ_s[n]^2 + yI_s[n-D]^2 + yQ_s[n-D]^2`` (17 bits, unsigned).
 

@@ -385,14 +385,23 @@ module corr_peak (
     logic [16:0] mean;
     logic [3:0]  mean_shift;
 
+    logic [16:0] mean_held;
+
     assign mean_shift = 4'd4 + 4'(window) - 4'(decimation);
     assign mean = 17'(sum >> mean_shift);
+
+    // the window sum is final during LOAD, so the shift is registered apart from the accumulation
+    always_ff @(posedge clk) begin
+        if (state == LOAD) begin
+            mean_held <= mean;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (state == LOAD) begin
             scaled_mean <= 25'd0;
         end else if (state == ROTATE && !iteration[3]) begin
-            scaled_mean <= {scaled_mean[23:0], 1'b0} + (threshold[3'd7 - iteration[2:0]] ? 25'(mean) : 25'd0);
+            scaled_mean <= {scaled_mean[23:0], 1'b0} + (threshold[3'd7 - iteration[2:0]] ? 25'(mean_held) : 25'd0);
         end
     end
 
