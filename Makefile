@@ -50,6 +50,7 @@ $(FLOW_DIR)/lib/%.lib: $(MACRO_DIR)/lib/%.lib
 
 # synthesis, layout stages, timing at placement and equivalence
 include tools/tools.mk
+include tools/checks.mk
 
 # floorplan and scan targets of the plan, held on the placed design
 check: $(FLOW_DIR)/detail_place/detail_place.odb
