@@ -1,0 +1,85 @@
+SIMULATOR := poppy sim --threads $(THREADS) --seed 1
+CHECK_DIR := build/checks
+
+# the wrappers' kit cells run on the kit's functional models, the SRAMs on the testbench's models
+KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+MODEL_FLAGS := +define+FUNCTIONAL +define+UNIT_DELAY= -v $(KIT_MODELS)/primitives.v -v $(KIT_MODELS)/sky130_fd_sc_hd.v
+MACRO_MODELS := tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+
+# the verdict is the log's line that starts with the check's name and PASS; a failure shows all its lines
+define verdict
+status=$$?; grep -q -E '^$(1): PASS' $(2) || status=1; \
+    if [ $$status = 0 ]; then grep -E '^$(1): PASS' $(2); \
+    else grep -E '^$(1): ' $(2) || { echo "$(1): FAIL, no verdict"; tail -5 $(2); }; fi; exit $$status
+endef
+
+# a bad input must make its check fail by the check's own verdict
+define expect_failure
+grep -q -E '^$(1): FAIL' $(2) && echo "$(1): failed on the bad input, as it must"
+endef
+
+.PHONY: checks reset-x reset-x-bad scan-shift scan-shift-bad loop-latency loop-latency-bad
+checks: reset-x scan-shift loop-latency
+
+# four-state reset simulation of the RTL
+CHECK_RTL = $(or $(RTL_FILES),$(wildcard rtl/*.sv))
+
+define reset_x
+mkdir -p $(dir $(1)); \
+    $(SIMULATOR) $(MODEL_FLAGS) $(2) $(MACRO_MODELS) tb/reset_x_tb.sv --top reset_x_tb > $(1) 2>&1; \
+    $(call verdict,reset-x,$(1))
+endef
+
+reset-x:
+	@$(call reset_x,$(CHECK_DIR)/reset/sim.log,$(CHECK_RTL))
+
+# the bad input: the bus side's ready register loses its reset
+BAD_RTL_DIR := $(CHECK_DIR)/reset_bad/rtl
+
+reset-x-bad:
+	@rm -rf $(BAD_RTL_DIR)
+	@mkdir -p $(BAD_RTL_DIR)
+	@cp $(CHECK_RTL) $(BAD_RTL_DIR)/
+	@sed -i -e '/if (!rst_n) begin/,/end else/{/ahb_hreadyout <= /d}' $(BAD_RTL_DIR)/ahb_bus_side.sv
+	@! cmp -s rtl/ahb_bus_side.sv $(BAD_RTL_DIR)/ahb_bus_side.sv
+	@! ( $(call reset_x,$(CHECK_DIR)/reset_bad/sim.log,$(addprefix $(BAD_RTL_DIR)/,$(notdir $(CHECK_RTL)))) )
+	@$(call expect_failure,reset-x,$(CHECK_DIR)/reset_bad/sim.log)
+
+# scan shift through every chain of the stitched netlist, each chain's length taken from the stitch
+FLOW_NETLIST ?= $(FLOW_DIR)/detail_place/$(DESIGN_TOP).v
+CHAIN_LENGTHS = $(shell sed -n 's/^stitch: chain \([0-9]*\), \([0-9]*\) flops.*/+length\1=\2/p' \
+    $(FLOW_DIR)/stitch/stitch.log)
+
+define scan_shift
+mkdir -p $(dir $(1)); \
+    $(SIMULATOR) -nospecify $(MODEL_FLAGS) $(MACRO_MODELS) $(2) tests/scan/scan_shift_tb.sv --top scan_shift_tb \
+    $(CHAIN_LENGTHS) > $(1) 2>&1; \
+    $(call verdict,scan-shift,$(1))
+endef
+
+scan-shift: $(FLOW_DIR)/detail_place/detail_place.odb
+	@$(call scan_shift,$(CHECK_DIR)/scan/sim.log,$(FLOW_NETLIST))
+
+# the bad input: chain 5 cut in the middle
+scan-shift-bad: $(FLOW_DIR)/detail_place/detail_place.odb
+	@mkdir -p $(CHECK_DIR)/scan_bad
+	@python3 tests/scan/cut_chain.py $(FLOW_NETLIST) $(CHECK_DIR)/scan_bad/$(DESIGN_TOP).v 5
+	@! ( $(call scan_shift,$(CHECK_DIR)/scan_bad/sim.log,$(CHECK_DIR)/scan_bad/$(DESIGN_TOP).v) )
+	@$(call expect_failure,scan-shift,$(CHECK_DIR)/scan_bad/sim.log)
+
+# register stages of the timing loop in the synthesized netlist, at most 8
+define loop_latency
+mkdir -p $(dir $(1)); \
+    python3 flow/loop_latency.py $(2) $(SLOW_LIB) $(MACRO_LIBS) --limit 8 > $(1) 2>&1; \
+    $(call verdict,loop-latency,$(1))
+endef
+
+loop-latency: $(SYNTH_DIR)/$(DESIGN_TOP).v $(MACRO_LIBS)
+	@$(call loop_latency,$(CHECK_DIR)/loop/loop.log,$(SYNTH_DIR)/$(DESIGN_TOP).v)
+
+# the bad input: two more flops in front of every lane-offset register
+loop-latency-bad: $(SYNTH_DIR)/$(DESIGN_TOP).v $(MACRO_LIBS)
+	@mkdir -p $(CHECK_DIR)/loop_bad
+	@python3 tests/loop/extra_stage.py $(SYNTH_DIR)/$(DESIGN_TOP).v $(CHECK_DIR)/loop_bad/$(DESIGN_TOP).v 2
+	@! ( $(call loop_latency,$(CHECK_DIR)/loop_bad/loop.log,$(CHECK_DIR)/loop_bad/$(DESIGN_TOP).v) )
+	@$(call expect_failure,loop-latency,$(CHECK_DIR)/loop_bad/loop.log)
