@@ -20,6 +20,8 @@
     "rtl/trk_ctrl.sv",
     "rtl/tracker.sv",
     "rtl/sym_format.sv",
+    "rtl/fifo_handshake.sv",
+    "rtl/fifo_read.sv",
     "rtl/sym_fifo.sv",
     "rtl/ahb_bus_side.sv",
     "rtl/ahb_register_side.sv",
@@ -28,29 +30,83 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_smp", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "clk_fec", "period_ns": 11.904, "target_ns": 11.904},
-    {"port": "clk_ahb", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "clk_smp",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "clk_fec",
+      "period_ns": 11.904,
+      "target_ns": 11.904
+    },
+    {
+      "port": "clk_ahb",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_smp_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_smp_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_fec_n", "active": "low", "sync": false},
-    {"port": "rst_ahb_n", "active": "low", "sync": false}
+    {
+      "port": "rst_fec_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ahb_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "alyssum_sync_tb",
-    "files": ["tb/sample_player.sv", "tb/descriptor_driver.sv", "tb/ahb_master.sv", "tb/symbol_checker.sv", "tb/alyssum_sync_tb.sv"],
+    "files": [
+      "tb/sample_player.sv",
+      "tb/descriptor_driver.sv",
+      "tb/ahb_master.sv",
+      "tb/symbol_checker.sv",
+      "tb/alyssum_sync_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/alyssum_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_burst_mbaud", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Matched filter time and frequency synchronization method for OFDM systems using PN-sequence preambles (PIMRC 2007)"]}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_burst_mbaud",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Matched filter time and frequency synchronization method for OFDM systems using PN-sequence preambles (PIMRC 2007)"
+    ]
+  }
 }
