@@ -304,7 +304,10 @@ Cut bursts and flushes. The header of a burst carries its sequence number, and t
 receives with a sequence number gives that burst's outcome. A burst cut by the replay lag ends with an abort header
 with its sequence number, as the next word. The formatter lists every burst from the time its header is reserved
 until the synchronized read pointer has passed its last word, eight at most, and starts no new burst while eight are
-listed. After a FIFO flush it writes an abort header for every listed burst, oldest first, before anything else.
+listed. After a FIFO flush it writes an abort header for every listed burst, oldest first, before anything else. A burst stays
+listed until its abort header has been delivered, so a second flush repeats the abort headers. An abort header
+carries the sequence number and terminal, with bits 28 and 15:0 zero. A burst cut before its header is published
+has the abort header in the reserved entry and loses its unique-word symbols.
 
 Output FIFO
 -----------
