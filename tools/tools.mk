@@ -36,3 +36,32 @@ $(FLOW_DIR)/detail_place/timing_%.rpt: $(FLOW_DIR)/detail_place/detail_place.odb
 	MODE=$* $(ROUTER) -log $(FLOW_DIR)/detail_place/timing_$*.log flow/timing.tcl > /dev/null \
 	    || { tail -20 $(FLOW_DIR)/detail_place/timing_$*.log; exit 1; }
 	cat $@
+
+# constraints, macros and supplies of the placed design: each mode in a session of its own, then the endpoints
+# that no mode constrains
+FLOW_CHECK_DB ?= $(FLOW_DIR)/detail_place/detail_place.odb
+FLOW_CHECK_DIR ?= $(FLOW_DIR)/flow_checks
+FLOW_CHECK_FUNC ?= constraints/func.sdc
+FLOW_CHECK_SHIFT ?= constraints/shift.sdc
+
+flow-checks: $(FLOW_CHECK_DB) flow/flow_checks.tcl flow/flow_checks.py
+	@mkdir -p $(FLOW_CHECK_DIR)
+	@status=0; \
+	CHECK_DB=$(FLOW_CHECK_DB) CHECK_MODE=func CHECK_SDC="$(FLOW_CHECK_FUNC)" CHECK_ENDPOINTS=$(FLOW_CHECK_DIR)/func.txt \
+	    $(ROUTER) -log $(FLOW_CHECK_DIR)/func.log flow/flow_checks.tcl > /dev/null || status=1; \
+	grep "^flow check" $(FLOW_CHECK_DIR)/func.log || status=1; \
+	CHECK_DB=$(FLOW_CHECK_DB) CHECK_MODE=shift CHECK_SDC="$(FLOW_CHECK_SHIFT)" CHECK_ENDPOINTS=$(FLOW_CHECK_DIR)/shift.txt \
+	    $(ROUTER) -log $(FLOW_CHECK_DIR)/shift.log flow/flow_checks.tcl > /dev/null || status=1; \
+	grep "^flow check" $(FLOW_CHECK_DIR)/shift.log || status=1; \
+	python3 flow/flow_checks.py $(FLOW_CHECK_DIR)/func.txt $(FLOW_CHECK_DIR)/shift.txt || status=1; \
+	exit $$status
+
+# the same checks on a placed database and constraints broken on purpose; passing here is a failure
+flow-checks-bad: $(FLOW_DIR)/detail_place/detail_place.odb
+	@mkdir -p $(FLOW_DIR)/flow_checks_bad
+	CHECK_SOURCE_DB=$(FLOW_DIR)/detail_place/detail_place.odb CHECK_DB=$(FLOW_DIR)/flow_checks_bad/bad.odb \
+	    $(ROUTER) -log $(FLOW_DIR)/flow_checks_bad/break.log tests/flow/break_placed.tcl > /dev/null
+	@if $(MAKE) --no-print-directory flow-checks FLOW_CHECK_DB=$(FLOW_DIR)/flow_checks_bad/bad.odb \
+	    FLOW_CHECK_DIR=$(FLOW_DIR)/flow_checks_bad FLOW_CHECK_FUNC=tests/flow/bad_func.sdc; then \
+	    echo "flow-checks-bad: the checks passed a broken design"; exit 1; \
+	else echo "flow-checks-bad: failed as expected"; fi
