@@ -71,6 +71,7 @@
   "bench": {
     "top": "alyssum_sync_tb",
     "files": [
+      "tb/bench_random.sv",
       "tb/sample_player.sv",
       "tb/descriptor_driver.sv",
       "tb/ahb_master.sv",
@@ -83,8 +84,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1",
+      "+test=sps5p3 +seed=2",
+      "+test=sps8 +seed=3",
+      "+test=sps16 +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=reset_smp +seed=6",
+      "+test=reset_fec +seed=7",
+      "+test=reset_ahb +seed=8",
+      "+test=search +seed=9",
+      "+test=tables +seed=10",
+      "+test=tloop +seed=11",
+      "+test=wrap +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/alyssum_model.py",
