@@ -162,7 +162,7 @@ Filter. ``y[n] = sum over j of h[j] * x_d[n - 127 + j]`` for I and Q, full preci
 
 Combined peak. ``z[n] = yI_s[n]^2 + yQ_s[n]^2 + yI_s[n-D]^2 + yQ_s[n-D]^2`` (17 bits, unsigned).
 
-Window. With ``n_nom = (4*k_nom)/m + 127 + D`` and ``H = H_raw/m``, the window is ``n_nom - H <= n < n_nom + H``.
+Window. With ``n_nom = (4*k_nom)/m + 127 + D`` (modulo 2^16, like the filter index) and ``H = H_raw/m``, the window is ``n_nom - H <= n < n_nom + H``.
 The half-width ``H_raw = 8 << WIN`` raw samples, WIN from 0 to 4 (8 to 128). The filter and delay line are enabled
 from filter sample ``n_nom - H - 127 - D - 4`` or earlier, so every z in the window comes from samples of the
 current search. ``sum`` adds every z in the window, and ``mean = sum >> log2(2H)``. ``z_max`` is the largest z in
@@ -235,8 +235,8 @@ writes nothing, so a false alarm or a cut burst cannot corrupt a terminal's stor
 
 Loop gains. The timing detector output ``e_t`` is in 1/16 of a sample unit per sample, with a = +-1 +-j. Each
 error moves the next step once by ``e_t * 4^oct * 2^-(kp+9)`` samples and the drift by
-``e_t * 4^oct * 2^-(ki+15)`` samples per symbol, where oct is 0 below 8 samples per symbol, 1 from 8 to 16 and 2
-above, to offset the detector gain that falls with sps squared. The carrier detector output ``e_c`` is in 1/16 of a
+``e_t * 4^oct * 2^-(ki+15)`` samples per symbol, where oct is 0 below 8 samples per symbol, 1 from 8 up to 16, and 2
+from 16 up, to offset the detector gain that falls with sps squared. The carrier detector output ``e_c`` is in 1/16 of a
 sample unit. Each error moves the phase by ``e_c * 2^-(kp+13)`` cycles and the frequency by ``e_c * 2^-(ki+14)``
 cycles per symbol. At amplitude 48 and the reset values, the carrier loop has Kp = 0.074 and Ki = 0.0023, and the
 timing loop corrects about 0.04 of the timing error per symbol. These pull in a frequency error of 1/128 cycle per
@@ -279,6 +279,10 @@ fills in the header when the check is done, and only then makes the header visib
      - timing, signed raw samples from the nominal start
    * - 7:0
      - coarse angle, bits 15:8 of the CORDIC angle
+
+A threshold miss carries the timing and angle of the window's maximum; a late header carries zeros there. An
+abort header has bits 30, 28 and 15:0 at zero. HEADERS counts every header word written and ABORTS the abort
+headers among them, except that an abort header written into a burst's reserved entry counts only in ABORTS.
 
 .. list-table:: symbol word
    :header-rows: 1
