@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, in three passes (ordinary operation; limits, errors and mode
+changes; budgets), and again in a second reading of the plan. Each row gives the failing case that was shown, its
+severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their
+plusargs (see tb/), flow runs by their record in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The combined-peak spacing followed L, but the halves are 32 symbols apart on air. At L = 26 and sps 4.2 the
+       spacing was 109 samples against 134, so the two peaks never added and the frequency angle was taken
+       against noise.
+     - serious
+     - D = round(32 s) whatever L is; delay line up to 171 filter samples.
+     - bench runs ``workload``, ``sps5p3``, ``sps8``, ``sps16``: every header's timing and coarse angle equal to the model's
+   * - R2
+     - The gated filter kept the previous burst's samples, so an empty slot or a weaker burst after a strong one
+       was accepted on the stale peak.
+     - serious
+     - The filter and delay line start at least 4L + D filter samples before the window; earlier outputs enter
+       neither maximum nor mean.
+     - bench run ``search``: an empty slot and a burst 6 dB weaker after a strong one
+   * - R3
+     - An eight-sample window counted from the current cycle could not serve lane offsets 2 and 3 (at sps 4.2 a
+       symbol at 79.9 needs samples 78 to 81).
+     - serious
+     - Strobe decision over [1, 5) from the previous cycle's first sample; resampler one cycle behind.
+     - bench runs ``workload`` and ``sps5p3`` over every lane offset and wrap; NCO assertions in ``trk_timing``
+   * - R4
+     - The drift seed was read at setup, before the previous burst's write-back, and the stored frequency was added
+       to a coarse estimate that already contained it. Same-cycle write and read of one table entry was unguarded.
+     - moderate
+     - Seed read at tracker start with forwarding; f0 = stored + wrap(coarse - stored); a bus access waits a cycle
+       on a cross-port address match.
+     - bench runs ``workload`` (same terminal back to back) and ``tables`` (PN load and write-back collisions)
+   * - R5
+     - The supported sps range stopped at 8.0 and the filter span shrank with sps.
+     - moderate
+     - Range 4.2 to 16.8; decimation by 1, 2 or 4 keeps s within 2.67 to 5.33 (see C3).
+     - bench runs ``sps8``, ``sps16`` and ``wrap`` (4.2 to 16.8 samples per symbol, each decimation)
+   * - R6
+     - One domain's reset was asserted asynchronously into running domains: sym_valid could fall inside the
+       decoder's budget, a bridge write could mix two addresses, a write-back could be cut inside the macro's setup
+       window.
+     - serious
+     - Only a domain's own reset is asynchronous; others arrive as synchronous flushes; held bridge registers and
+       SRAM address and data registers have no reset; SRAM enables clear synchronously.
+     - bench runs ``reset_smp``, ``reset_fec``, ``reset_ahb`` with an access in the first cycle after each; ``make reset-x``
+   * - R7
+     - A FIFO flush left the formatter in mid-burst, so after rst_fec_n the decoder's first word was a symbol with no
+       header.
+     - serious
+     - A flush or lag cut aborts the burst on the write side; abort headers follow (see C6).
+     - bench runs ``reset_fec`` (first words after the flush) and ``backpressure`` (cut by the replay lag)
+   * - R8
+     - Chains ordered by insertion delay ended on the clk_fec tree, far from scan_clk's mean arrival and next to
+       synchronizer first stages.
+     - moderate
+     - Chains start and end on clk_smp registers, never on a synchronizer's first stage; lockup latches at domain
+       hops; hold repair in both modes.
+     - ``make scan-shift`` through all eight chains; shift-mode timing at sign-off
+   * - R9
+     - FIFO macros in R270 turned their met4 supply bars parallel to the met5 straps, leaving them unpowered.
+     - serious
+     - Every SRAM R0 or MX (MY and R180 also serve).
+     - ``make flow-checks`` (supply pins and grid) in CI; sign-off's macros and grid checks
+   * - R10
+     - The arrangement did not fit: two replay macros side by side are 1,366 um, every macro edge carries pins, and
+       the filter region would have reached 66% local density.
+     - serious
+     - Floorplan redrawn with real sizes, 60 um channels, regions at most 60% dense.
+     - runs/first_placement.rst (utilization, macro spacing) and the global-route overflow of the routed run
+   * - R11
+     - The cell estimate took one cell per full adder, and only the filter scales with L, so 37,000 cells might not
+       be reachable for L in 24 to 32.
+     - serious
+     - Count at the first synthesis; L is held at 32 by C3, and the planned size is corrected from the measured
+       count.
+     - runs/cell_count.rst (first synthesis, per unit)
+   * - R12
+     - The hold budget rested on local skew that no target bounded (a logic-free hop tolerates about 0.22 ns at ff,
+       over about 6,000 shift-register hops).
+     - moderate
+     - Shift registers placed together on shared leaves; hold-buffer area estimated at the first clock tree.
+     - the clock report's hold-buffer area at the clock tree and on the final netlist (runs/)
+   * - R13
+     - The 46% basis differs from the sign-off figure, which counts macros (the same outline reads 74% there).
+     - moderate
+     - The standard-cell basis is stated and the sign-off figure reported beside it.
+     - ``make check`` (utilization on the plan's basis) in CI, with the sign-off figure beside it
+   * - C1
+     - A negative loop correction stops the symbol NCO: at sps 4.2, position 1.0 and correction -0.3 the step is 3.9,
+       the next position 0.9 lies outside [1, 5), and the position never returns.
+     - serious
+     - The step (SPS, drift seed and loop correction) is limited to at least 4.0 samples, and the start position is
+       at least 1.
+     - bench run ``tloop`` (timing loop gains at their largest, with noise); step and position assertions in ``trk_timing``
+   * - C2
+     - A false alarm on an empty slot wrote the carrier loop's noise-driven frequency back, so the terminal's next
+       burst started on the wrong alias.
+     - serious
+     - Write-back only after a passed unique word on a burst that was not cut.
+     - bench run ``search`` (a false alarm on an empty slot; the drift word read back unchanged)
+   * - C3
+     - The filter spanned 4L/s symbols, only 15.4 at L = 32 and sps 8.3 and 11.6 at L = 24, against the 24 required.
+     - serious
+     - Decimation from 5.33 samples per symbol by pair sums and from 10.67 by sums of four, and L = 32, so the
+       span is at least 24 chips.
+     - bench runs ``sps5p3`` and ``sps8`` (bursts at 5.3 and 8.3 samples per symbol found at the model's timing)
+   * - C4
+     - The forwarded write-back, kept without a time limit, overrode a newer drift word written by software.
+     - moderate
+     - Forwarding only while the write-back has not reached the table.
+     - bench run ``tables`` (terminal 5 bursts, a bus write of its drift entry, another terminal 5 burst)
+   * - C5
+     - The burst MAC and the slot timer shared no time reference, so after rst_smp_n alone every later burst was
+       searched at the wrong time.
+     - serious
+     - The start field counts sample cycles from the edge that accepts the descriptor; the minimum lead is stated;
+       a late descriptor is reported as a miss.
+     - bench run ``reset_smp`` (rst_smp_n alone, then bursts found at the model's timing)
+   * - C6
+     - A flush deleted complete bursts whose headers were still in the FIFO, leaving their descriptors with no
+       header.
+     - serious
+     - Headers carry a sequence number; the formatter lists the bursts that may still be in the FIFO and writes an
+       abort header for each after a flush.
+     - bench run ``reset_fec`` (complete bursts and part of one in the FIFO, then rst_fec_n, then one abort header each)
