@@ -130,7 +130,8 @@ The minimum lead is ``S >= 160 + H_raw/4``. A descriptor whose filter cannot be 
 opens, because it came too late or because the previous search still holds the filter, is reported by a miss header
 with the late flag. Consecutive preambles must therefore be at least ``m*(4L - 1 + D) + 2*H_raw + 16`` raw samples
 apart (with the symbols below), which a burst of 80 symbols or more at the widest window always meets when the
-bursts do not overlap on air.
+bursts do not overlap on air. After six or more late descriptors in a row, a descriptor at exactly the minimum spacing can
+itself turn late, because each late answer takes a few cycles of the correlator.
 
 Every accepted descriptor gets a 4-bit sequence number, counted from 0 after a ``clk_smp`` reset.
 

@@ -175,6 +175,30 @@ module corr_peak (
         align_raw <= delayed_raw;
     end
 
+    // squares of both halves, a stage of their own
+    logic        square_clock;
+    logic        square_valid;
+    logic [15:0] square_index;
+    logic [15:0] square_current [4];
+    logic [15:0] square_delayed [4];
+    logic [31:0] square_pair [4];
+
+    clock_gate u_square_gate (
+        .clk         (clk),
+        .enable      (align_valid),
+        .test_enable (scan_en),
+        .gated_clk   (square_clock)
+    );
+
+    always_ff @(posedge square_clock) begin
+        for (int lane = 0; lane < 4; lane++) begin
+            square_current[lane] <= 16'(square(align_current[16*lane +: 8])) + 16'(square(align_current[16*lane + 8 +: 8]));
+            square_delayed[lane] <= 16'(square(align_delayed[16*lane +: 8])) + 16'(square(align_delayed[16*lane + 8 +: 8]));
+            square_pair[lane] <= {align_delayed[16*lane +: 16], align_current[16*lane +: 16]};
+        end
+        square_index <= align_index;
+    end
+
     // combined peak and window membership
     // Membership counts only while the search runs. A late search leaves its window in the registers for a few
     // cycles, and that window can lie in the samples passing by.
@@ -187,24 +211,23 @@ module corr_peak (
     logic [31:0] energy_pair [4];
     logic [7:0]  from_low;
 
-    assign from_low = 8'(align_index - window_low);
+    assign from_low = 8'(square_index - window_low);
 
     clock_gate u_energy_gate (
         .clk         (clk),
-        .enable      (align_valid),
+        .enable      (square_valid),
         .test_enable (scan_en),
         .gated_clk   (energy_clock)
     );
 
     always_ff @(posedge energy_clock) begin
         for (int lane = 0; lane < 4; lane++) begin
-            energy[lane] <= square(align_current[16*lane +: 8]) + square(align_current[16*lane + 8 +: 8])
-                + square(align_delayed[16*lane +: 8]) + square(align_delayed[16*lane + 8 +: 8]);
-            energy_inside[lane] <= state == RUN && !earlier(align_index + 16'(lane), window_low)
-                && earlier(align_index + 16'(lane), window_high);
-            energy_pair[lane] <= {align_delayed[16*lane +: 16], align_current[16*lane +: 16]};
+            energy[lane] <= 17'(square_current[lane]) + 17'(square_delayed[lane]);
+            energy_inside[lane] <= state == RUN && !earlier(square_index + 16'(lane), window_low)
+                && earlier(square_index + 16'(lane), window_high);
+            energy_pair[lane] <= square_pair[lane];
         end
-        energy_index <= align_index;
+        energy_index <= square_index;
         energy_offset <= from_low;
     end
 
@@ -259,11 +282,13 @@ module corr_peak (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             align_valid <= 1'b0;
+            square_valid <= 1'b0;
             energy_valid <= 1'b0;
             step_valid <= 1'b0;
         end else begin
             align_valid <= filter_valid;
-            energy_valid <= align_valid;
+            square_valid <= align_valid;
+            energy_valid <= square_valid;
             step_valid <= energy_valid;
         end
     end
