@@ -533,18 +533,10 @@ module corr_peak (
     endfunction
 
     function automatic logic [16:0] square(logic [7:0] value);
-        logic [6:0]  magnitude;
-        logic [16:0] total;
+        logic signed [15:0] product;
 
-        // for a negative value, (~v + 1)^2 = t^2 + 2t + 1 with t = ~v
-        magnitude = value[6:0] ^ {7{value[7]}};
-        total = value[7] ? {9'd0, magnitude, 1'b1} : 17'd0;
-        for (int bit_index = 0; bit_index < 7; bit_index++) begin
-            if (magnitude[bit_index]) begin
-                total = total + ((((17'(magnitude) >> (bit_index + 1)) << 2) | 17'd1) << (2 * bit_index));
-            end
-        end
-        return total;
+        product = $signed(value) * $signed(value);
+        return 17'(unsigned'(product));
     endfunction
 
 endmodule

@@ -242,20 +242,27 @@ module trk_carrier (
     // phase detector Im(z * conj(a))
     logic signed [14:0] carrier_error;
 
+    logic signed [14:0] carrier_error_held;
+    logic               error_ready;
+
     always_comb begin
         carrier_error = 15'(decision_i ? -rotated_q : rotated_q) - 15'(decision_q ? -rotated_i : rotated_i);
     end
 
+    // the detector output is registered before the gain shifts, one cycle more of carrier loop delay
     always_ff @(posedge clk) begin
-        phase_step <= clip_phase((30'(carrier_error) <<< 11) >>> cfg_carrier_kp);
-        frequency_step <= clip_frequency((30'(carrier_error) <<< 14) >>> cfg_carrier_ki);
+        carrier_error_held <= carrier_error;
+        phase_step <= clip_phase((30'(carrier_error_held) <<< 11) >>> cfg_carrier_kp);
+        frequency_step <= clip_frequency((30'(carrier_error_held) <<< 14) >>> cfg_carrier_ki);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            error_ready <= 1'b0;
             error_taken <= 1'b0;
         end else begin
-            error_taken <= loop_valid && !load;
+            error_ready <= loop_valid && !load;
+            error_taken <= error_ready && !load;
         end
     end
 

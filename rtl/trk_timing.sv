@@ -71,9 +71,9 @@ module trk_timing (
         integral_shift <= 5'(cfg_timing_ki) + 5'd4 - 5'({octave, 1'b0});
     end
 
-    // error detector, Re(conj(a) * z') with a = +-1 +-j. From the resampler output the timing loop has seven
-    // register stages: the derotator's products and slope, timing_error, proportional_step or integral, step,
-    // position and the lane offset
+    // error detector, Re(conj(a) * z') with a = +-1 +-j. From the resampler output the proportional path has
+    // seven register stages (the derotator's products and slope, timing_error, proportional_step, step, position,
+    // the lane offset) and the integral path eight (integral and step_base in place of proportional_step)
     logic signed [14:0] timing_error;
     logic               error_detected;
     logic signed [26:0] proportional_step;
@@ -145,8 +145,12 @@ module trk_timing (
         end
     endfunction
 
+    // sps and drift change slowly, so their sum is registered apart from the loop correction
+    always_ff @(posedge clk) begin
+        step_base <= 32'({cfg_sps, 8'd0}) + 32'(integral >>> 4);
+    end
+
     always_comb begin
-        step_base = 32'({cfg_sps, 8'd0}) + 32'(integral >>> 4);
         step_spent = at_least_four(step_base + 32'(proportional_fresh));
         step_kept = at_least_four(step_base + 32'(proportional_kept));
     end
