@@ -318,7 +318,9 @@ Output FIFO
 -----------
 
 The FIFO holds 512 words in two 256x32 macros, written on ``clk_smp`` and read on ``clk_fec`` with Gray pointers
-through two-stage synchronizers. The write side publishes its pointer only past complete headers. The read side
+through two-stage synchronizers. The commit pointer crosses as two Gray counts, of the even and of the odd words,
+which the read side adds, so it can advance two words a ``clk_smp`` cycle and a header published with its
+unique-word symbols reaches the read side faster than the read side takes words. The write side publishes its pointer only past complete headers. The read side
 prefetches into a small output queue so that ``sym_valid`` and ``sym_data`` present the oldest word and a word
 moves on every ``clk_fec`` edge with both ``sym_valid`` and ``sym_ready`` high.
 

@@ -8,7 +8,8 @@ module fifo_read (
     output logic        read_hold,
     output logic        read_beat,
     output logic        read_echo,
-    input  logic [9:0]  commit_gray,
+    input  logic [9:0]  commit_even_gray,
+    input  logic [9:0]  commit_odd_gray,
     output logic [9:0]  delivered_gray,
 
     output logic        read_enable_lo,
@@ -24,11 +25,14 @@ module fifo_read (
 
     logic        closed;
     logic        settled;
-    logic [9:0]  commit_seen;
-    logic [9:0]  commit_stage;
+    logic [9:0]  commit_even_seen;
+    logic [9:0]  commit_odd_seen;
+    logic [9:0]  commit_even_stage;
+    logic [9:0]  commit_odd_stage;
+    logic [9:0]  commit_even;
+    logic [9:0]  commit_odd;
     logic [9:0]  commit_view;
     logic [9:0]  fetch_pointer;
-    logic [9:0]  fetch_gray;
     logic [9:0]  fetch_next;
     logic [9:0]  delivered;
     logic [9:0]  delivered_next;
@@ -62,19 +66,34 @@ module fifo_read (
         .settled      (settled)
     );
 
-    // committed write pointer
+    // committed write pointer, the sum of the even and odd word counts
     for (genvar bit_index = 0; bit_index < 10; bit_index++) begin : g_commit_sync
-        sync_bit u_sync (
+        sync_bit u_sync_even (
             .clk      (clk),
             .rst_n    (rst_n),
-            .data_in  (commit_gray[bit_index]),
-            .data_out (commit_seen[bit_index])
+            .data_in  (commit_even_gray[bit_index]),
+            .data_out (commit_even_seen[bit_index])
         );
+
+        sync_bit u_sync_odd (
+            .clk      (clk),
+            .rst_n    (rst_n),
+            .data_in  (commit_odd_gray[bit_index]),
+            .data_out (commit_odd_seen[bit_index])
+        );
+    end
+
+    always_comb begin
+        for (int index = 0; index < 10; index++) begin
+            commit_even[index] = ^(commit_even_seen >> index);
+            commit_odd[index] = ^(commit_odd_seen >> index);
+        end
     end
 
     // one stage behind the synchronizers
     always_ff @(posedge clk) begin
-        commit_stage <= commit_seen;
+        commit_even_stage <= commit_even;
+        commit_odd_stage <= commit_odd;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -83,25 +102,22 @@ module fifo_read (
         end else if (closed) begin
             commit_view <= '0;
         end else if (settled) begin
-            commit_view <= commit_stage;
+            commit_view <= commit_even_stage + commit_odd_stage;
         end
     end
 
     // prefetch
     assign consume = sym_valid && sym_ready;
-    assign issue = !closed && commit_view != fetch_gray && (outstanding != 3'd4 || consume);
+    assign issue = !closed && commit_view != fetch_pointer && (outstanding != 3'd4 || consume);
     assign fetch_next = fetch_pointer + 10'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_pointer <= '0;
-            fetch_gray <= '0;
         end else if (closed) begin
             fetch_pointer <= '0;
-            fetch_gray <= '0;
         end else if (issue) begin
             fetch_pointer <= fetch_next;
-            fetch_gray <= fetch_next ^ (fetch_next >> 1);
         end
     end
 
@@ -202,17 +218,11 @@ module fifo_read (
     end
 
     // invariants
-    function automatic logic [9:0] binary_of(logic [9:0] gray);
-        logic [9:0] binary;
-        for (int index = 0; index < 10; index++) begin
-            binary[index] = ^(gray >> index);
-        end
-        return binary;
-    endfunction
-
     no_read_past_commit: assert property (@(posedge clk) disable iff (!rst_n)
-        issue |-> binary_of(commit_view) - fetch_pointer != 10'd0
-                  && binary_of(commit_view) - fetch_pointer <= 10'd512);
+        issue |-> commit_view - fetch_pointer <= 10'd512);
+
+    commit_view_forward: assert property (@(posedge clk) disable iff (!rst_n)
+        settled && $past(settled) |-> commit_view - $past(commit_view) <= 10'd512);
 
     queue_bounded: assert property (@(posedge clk) disable iff (!rst_n)
         outstanding <= 3'd4 && !(push && !pop && queue_count == 2'd3));

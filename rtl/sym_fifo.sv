@@ -28,8 +28,16 @@ module sym_fifo (
     logic        write_closed;
     logic        write_settled;
     logic [9:0]  published;
-    logic [9:0]  published_next;
-    logic [9:0]  commit_gray;
+    logic        step_one;
+    logic        step_two;
+    logic        step_even;
+    logic        step_odd;
+    logic [9:0]  published_even;
+    logic [9:0]  published_odd;
+    logic [9:0]  published_even_next;
+    logic [9:0]  published_odd_next;
+    logic [9:0]  commit_even_gray;
+    logic [9:0]  commit_odd_gray;
     logic [9:0]  delivered_gray;
     logic [9:0]  delivered_seen;
     logic [9:0]  delivered_stage;
@@ -68,20 +76,40 @@ module sym_fifo (
         end
     end
 
-    // The commit pointer crosses as a Gray code, so it is published one step a cycle, also where the formatter
-    // moves it past a header and sixteen symbols at once.
-    assign published_next = published + 10'd1;
+    // The commit pointer crosses as two Gray counts, of the even and of the odd words, which the read side adds.
+    // Each steps once a cycle at most, so the pointer advances two words a cycle and stays ahead of the faster
+    // read side when a header is published with its sixteen symbols. Either count may be seen before its step,
+    // so the sum never passes the commit.
+    assign step_one = published != fifo_commit;
+    assign step_two = step_one && published + 10'd1 != fifo_commit;
+    assign step_even = step_two || (step_one && !published[0]);
+    assign step_odd = step_two || (step_one && published[0]);
+    assign published_even_next = published_even + 10'd1;
+    assign published_odd_next = published_odd + 10'd1;
 
     always_ff @(posedge clk_write or negedge rst_write_n) begin
         if (!rst_write_n) begin
             published <= '0;
-            commit_gray <= '0;
+            published_even <= '0;
+            published_odd <= '0;
+            commit_even_gray <= '0;
+            commit_odd_gray <= '0;
         end else if (write_closed) begin
             published <= '0;
-            commit_gray <= '0;
-        end else if (published != fifo_commit) begin
-            published <= published_next;
-            commit_gray <= published_next ^ (published_next >> 1);
+            published_even <= '0;
+            published_odd <= '0;
+            commit_even_gray <= '0;
+            commit_odd_gray <= '0;
+        end else begin
+            published <= published + 10'(step_one) + 10'(step_two);
+            if (step_even) begin
+                published_even <= published_even_next;
+                commit_even_gray <= published_even_next ^ (published_even_next >> 1);
+            end
+            if (step_odd) begin
+                published_odd <= published_odd_next;
+                commit_odd_gray <= published_odd_next ^ (published_odd_next >> 1);
+            end
         end
     end
 
@@ -151,24 +179,25 @@ module sym_fifo (
     );
 
     fifo_read u_read (
-        .clk            (clk_read),
-        .rst_n          (rst_read_n),
-        .write_hold     (write_hold),
-        .write_beat     (write_beat),
-        .write_echo     (write_echo),
-        .read_hold      (read_hold),
-        .read_beat      (read_beat),
-        .read_echo      (read_echo),
-        .commit_gray    (commit_gray),
-        .delivered_gray (delivered_gray),
-        .read_enable_lo (read_enable_lo),
-        .read_enable_hi (read_enable_hi),
-        .read_address   (read_address),
-        .read_data_lo   (read_data_lo),
-        .read_data_hi   (read_data_hi),
-        .sym_valid      (sym_valid),
-        .sym_data       (sym_data),
-        .sym_ready      (sym_ready)
+        .clk              (clk_read),
+        .rst_n            (rst_read_n),
+        .write_hold       (write_hold),
+        .write_beat       (write_beat),
+        .write_echo       (write_echo),
+        .read_hold        (read_hold),
+        .read_beat        (read_beat),
+        .read_echo        (read_echo),
+        .commit_even_gray (commit_even_gray),
+        .commit_odd_gray  (commit_odd_gray),
+        .delivered_gray   (delivered_gray),
+        .read_enable_lo   (read_enable_lo),
+        .read_enable_hi   (read_enable_hi),
+        .read_address     (read_address),
+        .read_data_lo     (read_data_lo),
+        .read_data_hi     (read_data_hi),
+        .sym_valid        (sym_valid),
+        .sym_data         (sym_data),
+        .sym_ready        (sym_ready)
     );
 
     // commit within the FIFO's depth
