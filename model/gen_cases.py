@@ -566,8 +566,10 @@ def backpressure():
     last = case.burst(case.air_end(following) + 12, 43, 30, unique_word=3, offset=-1.0)
 
     # 477 words fill the FIFO with sym_ready low; the tracker needs 32 free words to go on, so the next burst
-    # stops before its 16 unique-word symbols are written and is cut with its header unpublished
-    start = case.air_end(last) + 400
+    # stops before its 16 unique-word symbols are written and is cut with its header unpublished. The cut burst
+    # above left about 490 words in the FIFO, so sym_ready must stay high long enough to drain them and the
+    # two short bursts before the filling burst starts.
+    start = case.air_end(last) + 600
     filling = case.burst(start, 40, 460, offset=-6.0, frequency=0.002)
     case.event(start + 50, EVENT_READY, 0)
     unpublished = case.burst(case.air_end(filling) + 12, 41, 100, unique_word=1, offset=3.5, frequency=0.0045,
