@@ -369,7 +369,9 @@ Clocks, modes and resets
 The functional clocks are asynchronous to each other. Each tree starts at a ``clock_mux`` that selects
 ``scan_clk`` when ``scan_mode`` is 1. In ``func`` mode ``scan_mode`` and ``scan_en`` are 0, in ``shift`` mode both
 are 1. Each domain has an active-low reset, asserted asynchronously and released through a two-stage synchronizer
-that scan mode bypasses. Only a domain's own reset acts asynchronously on it, and another domain's reset arrives as
+that scan mode bypasses. The AHB slave's response registers and their synchronizers are the exception:
+``rst_ahb_n`` releases them directly, so that a transfer in the first cycle after the release is taken. At an edge
+too close to the release they keep their reset values, because no transfer can be presented there. Only a domain's own reset acts asynchronously on it, and another domain's reset arrives as
 a synchronous flush.
 
 .. list-table:: reset of one domain alone

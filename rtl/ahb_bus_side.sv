@@ -1,6 +1,7 @@
 module ahb_bus_side (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        rst_sync_n,
 
     input  logic        ahb_hsel,
     input  logic [11:0] ahb_haddr,
@@ -40,18 +41,15 @@ module ahb_bus_side (
         .data_out (ready_seen)
     );
 
-    // after a reset of this side the synchronizers refill, and an acknowledge of a dropped access has fallen
-    // before the fourth edge, so the handshake is trusted only from then on
-    logic [1:0] settle;
-    logic       settled;
+    // The handshake is trusted from the fourth edge after the pin's release. By then the synchronizers hold levels
+    // sampled after the reset and, with the pin held low for two cycles, a cut access can no longer be acknowledged.
+    logic settled;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            settle <= '0;
+    always_ff @(posedge clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
             settled <= 1'b0;
         end else begin
-            settle <= settle + 2'(settle != 2'd3);
-            settled <= settled || settle == 2'd3;
+            settled <= 1'b1;
         end
     end
 
@@ -81,10 +79,12 @@ module ahb_bus_side (
     assign abandon = pending && settled && !ready_seen;
     assign complete = pending && request && acknowledge_seen && ready_seen;
 
+    // The response registers leave reset with the pin, not two edges later, because a master may present a
+    // transfer in the first cycle after its own reset and sees it accepted while ahb_hreadyout is high. At an edge
+    // too close to the release no transfer can be presented, so these registers then keep their reset values.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= 1'b0;
-            request <= 1'b0;
             ahb_hreadyout <= 1'b1;
             ahb_hresp <= 1'b0;
         end else if (accept) begin
@@ -95,15 +95,22 @@ module ahb_bus_side (
             ahb_hreadyout <= 1'b1;
         end else if (abandon) begin
             pending <= 1'b0;
-            request <= 1'b0;
             ahb_hresp <= 1'b1;
         end else if (complete) begin
             pending <= 1'b0;
-            request <= 1'b0;
             ahb_hreadyout <= 1'b1;
         end else begin
-            request <= request || launch;
             ahb_hresp <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_sync_n) begin
+        if (!rst_sync_n) begin
+            request <= 1'b0;
+        end else if (abandon || complete) begin
+            request <= 1'b0;
+        end else if (launch) begin
+            request <= 1'b1;
         end
     end
 
@@ -123,9 +130,12 @@ module ahb_bus_side (
     end
 
     // protocol
-    assert property (@(posedge clk) disable iff (!rst_n) ahb_hresp && !ahb_hreadyout |=> ahb_hresp && ahb_hreadyout);
+    assert property (@(posedge clk) disable iff (!rst_n)
+        ahb_hresp && !ahb_hreadyout |=> ahb_hresp && ahb_hreadyout);
     assert property (@(posedge clk) disable iff (!rst_n) accept |-> ahb_hreadyout);
-    assert property (@(posedge clk) disable iff (!rst_n) request |-> pending);
-    assert property (@(posedge clk) disable iff (!rst_n) $rose(request) |-> $past(!acknowledge_seen && settled));
+    assert property (@(posedge clk) disable iff (!rst_n) pending |-> !ahb_hreadyout);
+    assert property (@(posedge clk) disable iff (!rst_sync_n) request |-> pending);
+    assert property (@(posedge clk) disable iff (!rst_sync_n)
+        $rose(request) |-> $past(!acknowledge_seen && settled));
 
 endmodule

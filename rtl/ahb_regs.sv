@@ -1,6 +1,7 @@
 module ahb_regs (
     input  logic        clk_ahb,
     input  logic        rst_ahb_n,
+    input  logic        rst_ahb_pin_n,
     input  logic        ahb_hsel,
     input  logic [11:0] ahb_haddr,
     input  logic [1:0]  ahb_htrans,
@@ -66,7 +67,8 @@ module ahb_regs (
 
     ahb_bus_side u_bus_side (
         .clk             (clk_ahb),
-        .rst_n           (rst_ahb_n),
+        .rst_n           (rst_ahb_pin_n),
+        .rst_sync_n      (rst_ahb_n),
         .ahb_hsel        (ahb_hsel),
         .ahb_haddr       (ahb_haddr),
         .ahb_htrans      (ahb_htrans),

@@ -448,6 +448,7 @@ module alyssum_sync (
     ahb_regs u_ahb_regs (
         .clk_ahb                (ahb_clock),
         .rst_ahb_n              (ahb_rst_n),
+        .rst_ahb_pin_n          (rst_ahb_n),
         .ahb_hsel               (ahb_hsel),
         .ahb_haddr              (ahb_haddr),
         .ahb_htrans             (ahb_htrans),
