@@ -27,6 +27,7 @@ OP_BYTE_ERROR = 11
 OP_AHB_RESET_IDLE = 12
 
 OP_RETRY = 1
+OP_ISOLATED = 2
 
 EVENT_READY = 1
 EVENT_RESET_SMP = 2
@@ -193,7 +194,8 @@ class Case:
 
     def burst(self, nominal, terminal, length, unique_word=0, offset=0.0, amplitude=48.0, frequency=0.0,
               phase=0.0, drift_ppm=0.0, on_air=True, lead=None, late=False, flags=DESC_EXACT,
-              expect=0, signs=True, uw_error=None, alternative_pn=None, uw_flips=0):
+              expect=0, signs=True, uw_error=None, alternative_pn=None, uw_flips=0, phase_step=0.0,
+              signs_only=False):
         search = self.registers["SEARCH"]
         shift, chip_q16, delay = model.decimation(self.registers["SPS"])
         half_raw = 8 << ((search >> 8) & 7)
@@ -224,8 +226,10 @@ class Case:
         if uw_flips and uw_error is None:
             uw_error = bin(uw_flips).count("1") > self.registers["UWCHECK"]
         air_sps = sps * (1.0 + drift_ppm * 1e-6)
+        sent = symbols.copy()
+        sent[model.PREAMBLE_SYMBOLS:] *= np.exp(2j * np.pi * phase_step)
         if on_air:
-            first, last = model.add_burst(self.air, 4 * nominal + offset, air_sps, symbols, amplitude, frequency,
+            first, last = model.add_burst(self.air, 4 * nominal + offset, air_sps, sent, amplitude, frequency,
                                           phase)
             if self.burst_noise:
                 self.add_noise(min(nominal - 40, first // 4), last // 4 + 2, self.burst_noise)
@@ -253,6 +257,7 @@ class Case:
             "air_start": 4 * nominal + offset,
             "air_sps": air_sps,
             "amplitude": amplitude,
+            "signs_only": signs_only,
         })
         self.sequence = (self.sequence + 1) & 0xF
         self.segment_start = False
@@ -365,13 +370,15 @@ class Case:
         step = int(round(descriptor["air_sps"] * (1 << 24)))
         # the loops are normalised per symbol, so timing jitter in samples grows with sps, and from 6.4 samples
         # per symbol mu alone no longer tells the tracker's position
-        tolerance = 6 if descriptor["air_sps"] < 6.4 else 0
+        tolerance = 6 if descriptor["air_sps"] < 6.4 and not descriptor["signs_only"] else 0
         if descriptor["on_air"] and descriptor["signs"] and tolerance:
             increment = (descriptor["air_sps"] % 4.0) / 4.0
             flags |= tolerance << 8
             if 0.04 <= increment <= 0.96:
                 flags |= EXPECT_SLIP_COUNT
         scale = int(round(16 * descriptor["amplitude"])) if descriptor["on_air"] and descriptor["signs"] else 0
+        if descriptor["signs_only"]:
+            scale = 0
         return (header, mask, other, len(symbols), flags, offset, position, step, scale)
 
     def write_files(self, raw_i, raw_q, records, decisions):
@@ -801,6 +808,10 @@ def tables():
     second_five = case.burst(case.first_nominal(), 5, 200, unique_word=2, offset=6.0, frequency=stale - 1.0 / 32)
     end = case.air_end(second_five)
     case.wait_idle(end + TRACK_LAG)
+    # the last PN load read this entry; with port 1 idle since, the bus takes it in the isolated wait states
+    case.read(model.PN_BASE + 4 * 5, case.pn[5], flags=OP_ISOLATED)
+    case.op(OP_WRITE, model.PN_BASE + 4 * 5, case.pn[5], flags=OP_ISOLATED)
+    case.read("UWCHECK", case.registers["UWCHECK"], flags=OP_ISOLATED)
     case.op(OP_READ_FIELDS, model.DRIFT_BASE + 4 * 5, chosen, 0x10001000)
     case.check_counters(end + TRACK_LAG)
     case.event(end + 200, EVENT_END)
@@ -808,10 +819,11 @@ def tables():
 
 
 def tloop():
-    case = Case("tloop", 1111, 6000)
+    case = Case("tloop", 1111, 7000)
     case.burst_noise = 0.0
     terminals = [100, 101, 102, 103, 104, 105]
-    for terminal in terminals:
+    fresh = [106, 107, 108, 109, 110]
+    for terminal in terminals + fresh:
         case.set_pn(terminal)
         case.set_drift(terminal)
     case.start(SPS=sps_register(4.2), SEARCH=0x260, TLOOP=0x00)
@@ -825,8 +837,31 @@ def tloop():
         end = case.air_end(descriptor)
         case.add_noise(nominal - 40, end + 4, 14.0)
         nominal = end + 500
-    case.check_counters(nominal)
-    case.event(nominal + 100, EVENT_END)
+
+    # carrier loop almost still, so a burst keeps the phase of its seed; each burst's phase is an octant centre,
+    # where the seed lands exactly. A burst late in its window followed by one early in its window leaves the next
+    # result waiting, so the loops load with the last symbols of the burst before still in flight.
+    case.wait_idle(end + TRACK_LAG)
+    case.configure(TLOOP=model.LOOP_RESET, CLOOP=0xFC)
+    nominal = phase_start = case.first_nominal()
+    offsets = [-28.0, 28.0, -28.0, 28.0]
+    for index, phase in enumerate([11 / 16, 7 / 16, 15 / 16, 13 / 16]):
+        descriptor = case.burst(nominal, fresh[index], 40, unique_word=index, offset=offsets[index], phase=phase)
+        if index < 3:
+            nominal = case.air_end(descriptor) - int(offsets[index + 1]) // 4 + 1
+    nominal = case.air_end(descriptor) + 12
+    case.add_noise(phase_start - 40, nominal, 1.5)
+
+    # strong proportional gain and the carrier phase stepping by 38 degrees where the unique word starts, whose
+    # first symbol is a 1: the loop must turn towards the sent symbol
+    case.wait_idle(nominal + TRACK_LAG)
+    case.configure(SPS=0x10CCCD, SEARCH=0x430, CLOOP=0xF1, UW0=case.registers["UW0"] | 1)
+    nominal = phase_start = case.first_nominal()
+    descriptor = case.burst(nominal, fresh[4], 30, offset=6.0, phase=0.3, phase_step=38 / 360, signs_only=True)
+    nominal = case.air_end(descriptor) + 20
+    case.add_noise(phase_start - 40, nominal, 1.5)
+    case.check_counters(nominal + 3 * TRACK_LAG)
+    case.event(nominal + 400, EVENT_END)
     return case
 
 

@@ -40,6 +40,7 @@ module ahb_master (
     localparam int AHB_RESET_IDLE = 12;
 
     localparam logic [7:0] RETRY = 8'h1;
+    localparam logic [7:0] ISOLATED = 8'h2;
 
     // wait states from the interface's table, with a cycle for each synchronizer; table accesses can also wait
     // for the other port and for a write-back, so they get no upper bound
@@ -48,6 +49,12 @@ module ahb_master (
     localparam int TABLE_WRITE_WAITS_MIN = 6;
     localparam int TABLE_READ_WAITS_MIN = 8;
     localparam int FIRST_AFTER_RESET_WAITS_MIN = 7;
+    // an isolated access, with no port 1 read of its entry and no write-back pending, has the interface's isolated
+    // count; the bus idles before it long enough for the previous handshake to return to zero
+    localparam int REGISTER_WAITS_ISOLATED_MAX = 6;
+    localparam int TABLE_WRITE_WAITS_ISOLATED_MAX = 7;
+    localparam int TABLE_READ_WAITS_ISOLATED_MAX = 8;
+    localparam int ISOLATION_EDGES = 8;
     localparam real SMP_RELEASE_ERROR_NS = 255.0;
 
     logic [127:0] operations [0:MAXIMUM];
@@ -56,6 +63,7 @@ module ahb_master (
     string        test_name;
     bit           drive_now;
     bit           after_ahb_reset;
+    bit           isolated;
     realtime      smp_release_time;
     int unsigned  random;
 
@@ -76,6 +84,7 @@ module ahb_master (
         ahb_reset_n = 1;
         drive_now = 0;
         after_ahb_reset = 0;
+        isolated = 0;
         smp_release_time = -1.0e9;
         random = bench_random::seeded(32'hab);
         idle();
@@ -100,6 +109,7 @@ module ahb_master (
                             input logic [2:0] size, output logic [31:0] read_data, output bit error);
         int waits;
         int minimum;
+        int maximum;
         if (!drive_now) begin
             @(posedge clk_ahb);
             #1;
@@ -116,12 +126,18 @@ module ahb_master (
         #1;
         idle();
         ahb_hwdata = data;
+        maximum = address < 12'h400 ? REGISTER_WAITS_ISOLATED_MAX
+                : write ? TABLE_WRITE_WAITS_ISOLATED_MAX : TABLE_READ_WAITS_ISOLATED_MAX;
         waits = -1;
         do begin
             @(posedge clk_ahb);
             waits++;
             if (!ahb_hreadyout && ahb_hresp && waits > 0) begin
                 fail($sformatf("ERROR response to 0x%03h not in the two-cycle form", address));
+            end
+            if (isolated && !ahb_hreadyout && waits >= maximum) begin
+                fail($sformatf("isolated %s 0x%03h still waiting after %0d wait states, %0d at most",
+                               write ? "write" : "read", address, waits + 1, maximum));
             end
         end while (!ahb_hreadyout);
         read_data = ahb_hrdata;
@@ -139,8 +155,13 @@ module ahb_master (
             if (waits < minimum || (address < 12'h400 && waits > REGISTER_WAITS_MAX)) begin
                 fail($sformatf("%s 0x%03h completed after %0d wait states", write ? "write" : "read", address, waits));
             end
+            if (isolated) begin
+                $display("bus   %t: isolated %s 0x%03h after %0d wait states", $realtime, write ? "write" : "read",
+                         address, waits);
+            end
         end
         after_ahb_reset = 0;
+        isolated = 0;
     endtask
 
     task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -149,6 +170,10 @@ module ahb_master (
         int tries;
         tries = 0;
         forever begin
+            if ((flags & ISOLATED) != 0) begin
+                repeat (ISOLATION_EDGES) @(posedge clk_ahb);
+                isolated = 1;
+            end
             transfer(write, address, data, WORD, read_data, error);
             if (!error) begin
                 break;
