@@ -1,0 +1,82 @@
+include flow/backend.mk
+
+BACKEND_ROUTER := laypnr -exit -no_splash -threads $(BACKEND_THREADS)
+BACKEND_STAGES := cts cts_repair global_route antenna detail_route eco fill
+BACKEND_COMMON := flow/scenes.tcl flow/liberty.tcl flow/settings.mk $(wildcard constraints/*.sdc)
+FINAL_DIR := $(FLOW_DIR)/final
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: cts route final gds clocks final_timing
+cts: $(FLOW_DIR)/cts_repair/cts_repair.odb
+route: $(FLOW_DIR)/detail_route/detail_route.odb
+final: $(FINAL_DIR)/$(DESIGN_TOP).def
+gds: $(FINAL_DIR)/$(DESIGN_TOP).gds
+clocks: $(FINAL_DIR)/clocks.rpt
+final_timing: $(FINAL_DIR)/slack.rpt
+
+# clock tree, repair after it, global route, antenna repair, detailed route, last repairs on the routed design, fill
+$(FLOW_DIR)/cts/cts.inputs: $(FLOW_DIR)/detail_place/detail_place.odb flow/cts.tcl flow/clock_nets.tcl $(BACKEND_COMMON)
+$(FLOW_DIR)/cts_repair/cts_repair.inputs: $(FLOW_DIR)/cts/cts.odb flow/cts_repair.tcl flow/scan_clock.tcl flow/hold.tcl \
+    flow/scan_enable.tcl flow/slack.tcl flow/clock_nets.tcl $(BACKEND_COMMON)
+$(FLOW_DIR)/global_route/global_route.inputs: $(FLOW_DIR)/cts_repair/cts_repair.odb flow/global_route.tcl flow/hold.tcl \
+    flow/scan_enable.tcl flow/slack.tcl $(BACKEND_COMMON)
+$(FLOW_DIR)/antenna/antenna.inputs: $(FLOW_DIR)/global_route/global_route.odb flow/antenna.tcl $(BACKEND_COMMON)
+$(FLOW_DIR)/detail_route/detail_route.inputs: $(FLOW_DIR)/antenna/antenna.odb flow/detail_route.tcl $(BACKEND_COMMON)
+$(FLOW_DIR)/eco/eco.inputs: $(FLOW_DIR)/detail_route/detail_route.odb flow/eco.tcl flow/hold.tcl flow/scan_enable.tcl \
+    flow/slack.tcl $(BACKEND_COMMON)
+$(FLOW_DIR)/fill/fill.inputs: $(FLOW_DIR)/eco/eco.odb flow/fill.tcl $(BACKEND_COMMON)
+
+# each stage restarts when one of its own settings changes
+$(FLOW_DIR)/cts/cts.inputs: STAMP_WORDS = $(CTS_MUX_CELL) $(CTS_TRUNK_CELL) $(CTS_TRUNK_STEP) $(CTS_ROOT_BUFFER) \
+    $(CTS_BUFFERS) $(CTS_GATE_FANOUT) $(CTS_MAX_SKEW)
+$(FLOW_DIR)/cts_repair/cts_repair.inputs: STAMP_WORDS = $(CTS_TRUNK_CELL) $(CTS_TRUNK_STEP) $(SCAN_CLOCK_BALANCE) \
+    $(SCAN_CLOCK_DELAY_CELL) $(SETUP_MARGIN) $(HOLD_MARGIN)
+$(FLOW_DIR)/global_route/global_route.inputs: STAMP_WORDS = $(ROUTE_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN)
+$(FLOW_DIR)/antenna/antenna.inputs: STAMP_WORDS = $(MACRO_ANTENNA_GATE_AREA) $(ANTENNA_DIODE) $(ANTENNA_MARGIN)
+$(FLOW_DIR)/detail_route/detail_route.inputs: STAMP_WORDS = $(ROUTE_ITERATIONS)
+$(FLOW_DIR)/eco/eco.inputs: STAMP_WORDS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_ITERATIONS) $(EXTRACTION_RULES_DIR)
+$(FLOW_DIR)/fill/fill.inputs: STAMP_WORDS = $(FILL_CELLS)
+$(FINAL_DIR)/final.inputs: STAMP_WORDS = $(EXTRACTION_RULES_DIR)
+
+$(foreach stage,$(BACKEND_STAGES),$(FLOW_DIR)/$(stage)/$(stage).odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
+	@start=$$(date +%s); \
+	$(BACKEND_ROUTER) -log $(basename $@).log flow/$(notdir $*).tcl > /dev/null || { tail -20 $(basename $@).log; exit 1; }; \
+	echo "$(notdir $*): $$(( $$(date +%s) - start )) s" | tee $(basename $@).time
+	grep -E '^[a-z ]+: ' $(basename $@).log || true
+
+# routed database, DEF before extraction, netlist and parasitics of each corner
+$(FINAL_DIR)/final.inputs: $(FLOW_DIR)/fill/fill.odb flow/final.tcl $(BACKEND_COMMON)
+$(FINAL_DIR)/$(DESIGN_TOP).def: $(FINAL_DIR)/final.inputs
+	$(BACKEND_ROUTER) -log $(FINAL_DIR)/final.log flow/final.tcl > /dev/null || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
+
+# setup and hold per mode and corner on the extracted parasitics
+$(FINAL_DIR)/slack.rpt: $(FINAL_DIR)/$(DESIGN_TOP).def flow/final_timing.tcl flow/slack.tcl
+	$(BACKEND_ROUTER) -log $(FINAL_DIR)/final_timing.log flow/final_timing.tcl > /dev/null \
+	    || { tail -20 $(FINAL_DIR)/final_timing.log; exit 1; }
+	cat $@
+
+# insertion delay, skew and hold-buffer area at each corner; exits 1 where a target is missed
+$(FINAL_DIR)/clocks.rpt: $(FINAL_DIR)/$(DESIGN_TOP).def flow/clock_report.tcl flow/clock_nets.tcl flow/backend.mk
+	status=0; for corner in $(CORNERS); do \
+	    CORNER=$$corner DATABASE=$(FINAL_DIR)/$(DESIGN_TOP).odb SPEF_DIR=$(FINAL_DIR) REPORT=$(FINAL_DIR)/clocks_$$corner.rpt \
+	    $(BACKEND_ROUTER) -log $(FINAL_DIR)/clocks_$$corner.log flow/clock_report.tcl > /dev/null || status=1; \
+	    test -s $(FINAL_DIR)/clocks_$$corner.rpt || { tail -5 $(FINAL_DIR)/clocks_$$corner.log; exit 1; }; \
+	done; cat $(foreach corner,$(CORNERS),$(FINAL_DIR)/clocks_$(corner).rpt) > $@; cat $@; exit $$status
+
+# layout stream: the routed DEF with the kit's cell layouts and the SRAM layouts
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+MACRO_GDS := $(foreach macro,$(MACROS),$(MACRO_DIR)/gds/$(macro).gds)
+$(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/$(DESIGN_TOP).def flow/gds.py
+	klayout -zz -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	    -rd gds_files="$(CELL_GDS) $(MACRO_GDS)" -rd def_file=$< -rd out=$@
+
+# SRAM LEF copies with a gate area on each input, for the antenna checks of sign-off
+$(FLOW_DIR)/lib/%.lef: $(MACRO_DIR)/lef/%.lef
+	@mkdir -p $(dir $@)
+	awk '{ print } /DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA $(MACRO_ANTENNA_GATE_AREA) ;" }' $< > $@
+$(FINAL_DIR)/$(DESIGN_TOP).def: $(foreach macro,$(MACROS),$(FLOW_DIR)/lib/$(macro).lef)
+
+# picture of the routed design
+runs/routed.png: $(FINAL_DIR)/$(DESIGN_TOP).def flow/routed_picture.py
+	klayout -zz -r flow/routed_picture.py -rd def_file=$< -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd out=$@ \
+	    -rd width=1000 -rd height=640
