@@ -26,11 +26,8 @@ export MACRO_LEFS MACRO_LIBS
 
 include flow/settings.mk
 
-.PHONY: all ci synth floorplan place timing check image equivalence early clean FORCE
+.PHONY: all ci signoff signoff-function synth floorplan place timing check image equivalence early clean FORCE
 all: place
-
-# continuous integration: the flow through placement, its checks and the equivalence of its netlist
-ci: check equivalence early
 
 floorplan: $(FLOW_DIR)/floorplan/floorplan.odb
 place: $(FLOW_DIR)/detail_place/detail_place.odb
@@ -48,9 +45,20 @@ $(FLOW_DIR)/lib/%.lib: $(MACRO_DIR)/lib/%.lib
 	@{ echo "$(STAMP_WORDS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# synthesis, layout stages, timing at placement and equivalence
+# synthesis, layout stages and timing at placement
 include tools/tools.mk
 include tools/checks.mk
+
+# reference model, generated cases and the top-level bench
+include tb/bench.mk
+include tools/bench.mk
+
+# equivalence of the placed netlist with the RTL
+include tools/equivalence.mk
+
+# clock tree, routing, fill, final views and GDS
+include tools/backend.mk
+
 
 # floorplan and scan targets of the plan, held on the placed design
 check: $(FLOW_DIR)/detail_place/detail_place.odb
@@ -59,6 +67,32 @@ check: $(FLOW_DIR)/detail_place/detail_place.odb
 # constraints and taps of the placed design, with ideal clocks
 early: $(FLOW_DIR)/detail_place/detail_place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/detail_place/detail_place.def
+
+# sign-off groups that need only the sources
+signoff-function:
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# continuous integration: sign-off of the sources, the flow through placement with its checks, the equivalence of
+# its netlist, the early sign-off of the placed design, and the project's own checks, each with a broken input
+CI_STEPS := place signoff-function flow-checks flow-checks-bad check equivalence early \
+    scan-shift scan-shift-bad loop-latency loop-latency-bad reset-x reset-x-bad
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the whole sign-off of the routed design, then the project's own checks and reports
+signoff: final gds clocks final_timing
+	@status=0; \
+	signoff run signoff/$(DESIGN_TOP).toml || status=1; \
+	$(MAKE) --no-print-directory checks flow-checks check || status=1; \
+	exit $$status
 
 # picture of the placed design
 runs/placed.png: $(FLOW_DIR)/detail_place/detail_place.odb flow/picture.py

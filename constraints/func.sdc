@@ -29,4 +29,5 @@ source $constraints/other_mode.sdc
 set reset_bounds {rst_smp_n 12.500 rst_fec_n 11.904 rst_ahb_n 20.000}
 source $constraints/resets.sdc
 source $constraints/crossings.sdc
+source $constraints/scan_hops.sdc
 source $constraints/memories.sdc

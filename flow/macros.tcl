@@ -13,9 +13,10 @@ proc on_grid {value step} {
 set replay_lo_x $core_left
 set replay_hi_x [expr {$replay_lo_x + $replay_width + $spacing}]
 
-# east corners: FIFO lo with its read port up, FIFO hi mirrored so its read port faces down, the output logic between
+# east corners: FIFO lo with its read port up, FIFO hi mirrored so its read port faces down, the output logic between;
+# the north row keeps a band of rows above it, where the buffers of the port-0 pins on the macros' top edges stand
 set fifo_x [expr {$core_right - $table_width}]
-set fifo_hi_y [expr {$core_top - $table_height}]
+set fifo_hi_y [expr {$core_top - $table_height - $::env(MACRO_NORTH_BAND)}]
 
 # north edge: the two tables mirrored, read ports down to the scheduler and tracker, centred but kept a channel
 # away from FIFO hi
@@ -61,3 +62,10 @@ proc channel {block first second micron} {
 channel $block $replay_lo $replay_hi $micron
 channel $block $pn_table $drift_table $micron
 channel $block $drift_table $fifo_hi $micron
+
+# so does the band of rows above the north macros, kept for the buffers and registers of their top-edge pins
+foreach name [list $pn_table $drift_table $fifo_hi] {
+    set box [[$block findInst $name] getBBox]
+    set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [$core yMax]]
+    $blockage setSoft
+}

@@ -23,6 +23,14 @@ set east [port_names {clk_fec rst_fec_n sym_valid sym_data[*] sym_ready}]
 set north [port_names {clk_ahb rst_ahb_n desc_valid desc_data[*] desc_ready ahb_*}]
 set south [port_names {scan_clk scan_mode scan_en scan_in[*] scan_out[*]}]
 
+# clk_smp enters at the height of the middle band, so the trunk to the root at the centre of its sinks runs
+# straight east instead of down the west edge first
+set band_low [expr {[[[$block findInst $replay_lo] getBBox] yMax] / double($micron)}]
+set band_high [expr {[[[$block findInst $pn_table] getBBox] yMin] / double($micron)}]
+place_pin -pin_name clk_smp -layer $::env(PIN_LAYER_HORIZONTAL) -location [list 0 [expr {($band_low + $band_high) / 2}]] \
+    -pin_size {0.3 0.3}
+set west [lsearch -all -inline -not -exact $west clk_smp]
+
 set_io_pin_constraint -pin_names $west -region left:[format %.2f $west_low]-[format %.2f [expr {$die_height - $reach}]]
 set_io_pin_constraint -pin_names $east -region right:[format %.2f $east_low]-[format %.2f $east_high]
 set_io_pin_constraint -pin_names $north -region top:[format %.2f $reach]-[format %.2f $north_high]

@@ -7,11 +7,15 @@ export CORE_UTILIZATION := 46
 # timing-driven global placement buffers and resizes; it added 10.4% to the cell area on the first full run
 export PLACE_AREA_GROWTH := 1.10
 export CORE_ASPECT := 1.6
-export CORE_MARGIN := 10
+# the south macros stand flush with the core, and the pins on their die-side edges escape through this margin
+export CORE_MARGIN := 30
 export MACRO_SPACING := 60
 export MACRO_TOP_GRID := 6.9
 export MACRO_TOP_OFFSET := 0.8
 export MACRO_HALO := 10
+# rows above the north macros, a multiple of the 6.9 um grid: the tables' read data of port 0 leaves their top edge
+# and needs a buffer within about 150 um of wire
+export MACRO_NORTH_BAND := 41.4
 export PLACE_SITE := unithd
 export TAP_CELL := sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE := 14
@@ -23,7 +27,8 @@ export MIN_ROUTING_LAYER := met1
 export MAX_ROUTING_LAYER := met4
 
 # placement
-export PLACE_DENSITY := 0.60
+# east-west traffic crosses the middle band between the macro rows, which overflowed at 0.60
+export PLACE_DENSITY := 0.55
 
 # scan
 export SCAN_CHAINS := 8

@@ -20,3 +20,19 @@ Runs
      - not routed
      - not routed
      - 632,831 synthesized, 757,246 placed
+   * - `first_route <first_route.rst>`_
+     - final views and GDS
+     - func ss 0.361, tt 3.975, ff 4.423; shift ss 15.793
+     - 0.00
+     - worst 0.057 (func ff), met at every corner
+     - 137 tracks at global route (176 after antenna repair), none after detailed route
+     - 0
+     - 846,806 routed, hold cells 0.35%
+   * - `clock_tree <clock_tree.rst>`_
+     - clock tree (trials on the placed design), then routed
+     - as first_route
+     - as first_route
+     - as first_route
+     - as first_route
+     - as first_route
+     - clk_smp 3.672 ns at ss (limit 3.5), skew 0.362

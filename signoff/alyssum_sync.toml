@@ -1,10 +1,14 @@
 include = "signoff/alyssum_sync.limits.toml"
 design = "design.json"
 
+[vars]
+synth = "build/synth"
+final = "build/flow/final"
+
 [files]
-synth = "build/synth/alyssum_sync.v"
-def = "build/flow/final/alyssum_sync.def"
-gds = "build/flow/final/alyssum_sync.gds"
+synth = "$synth/alyssum_sync.v"
+def = "$final/alyssum_sync.def"
+gds = "$final/alyssum_sync.gds"
 
 [[mode]]
 name = "func"
@@ -16,10 +20,12 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[inserted]]

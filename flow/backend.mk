@@ -1,0 +1,41 @@
+# layout stages after detailed placement
+BACKEND_THREADS := 8
+
+# clock tree
+export CTS_MUX_CELL := sky130_fd_sc_hd__mux2_8
+export CTS_TRUNK_CELL := sky130_fd_sc_hd__clkbuf_16
+export CTS_TRUNK_STEP := 1200
+export CTS_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_GATE_FANOUT := 24
+export CTS_MAX_SKEW := 0.25
+
+# the plan's local skew on logic-free hops, reported by the clock script
+export LOCAL_SKEW_LIMIT := 0.1
+
+# scan_clk to the three muxes; the delay cell adds about 0.3 ns at the slow corner
+export SCAN_CLOCK_BALANCE := 0.15
+export SCAN_CLOCK_DELAY_CELL := sky130_fd_sc_hd__clkdlybuf4s25_2
+
+# timing repair
+export SETUP_MARGIN := 0.05
+export HOLD_MARGIN := 0.05
+
+# global route: met1 and met2 lose capacity to pins and rails, met4 to the straps
+export ROUTE_LAYER_ADJUSTMENTS := met1 0.45 met2 0.35 met3 0.10 met4 0.10
+
+# antennas; the SRAM views state no gate area on their inputs, so each is given the value of a small gate
+export MACRO_ANTENNA_GATE_AREA := 0.06
+export ANTENNA_DIODE := sky130_fd_sc_hd__diode_2
+export ANTENNA_MARGIN := 30
+
+# detailed route
+export ROUTE_ITERATIONS := 64
+
+# last repairs on the routed design
+export ECO_SETUP_MARGIN := 0.03
+export ECO_HOLD_MARGIN := 0.0
+
+# fill and extraction
+export FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+export EXTRACTION_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane

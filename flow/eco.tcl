@@ -1,0 +1,35 @@
+set stage_dir $::env(FLOW_DIR)/eco
+
+set database $::env(FLOW_DIR)/detail_route/detail_route.odb
+set clock_tree_built 1
+source flow/scenes.tcl
+source flow/hold.tcl
+source flow/scan_enable.tcl
+source flow/slack.tcl
+
+# the routed wires at the slow corner's RC, which sets the setup misses that remain
+extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+file mkdir $stage_dir
+report_scenes $stage_dir/slack_before.rpt
+
+# small changes on the routed design: slew and load on the extracted wires, sizing and buffers on the failing
+# paths, then hold, and the touched nets routed again; hold is repaired here without margin, since the one set of
+# maximum RC makes the fast corner look slower than it is
+global_route -start_incremental
+lift_scan_enable
+repair_design
+hold_scan_enable
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -few_cells
+set added [repair_hold hold_eco $::env(ECO_HOLD_MARGIN)]
+puts "eco: $added hold cells"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $stage_dir/violations.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set remaining [check_antennas -report_file $stage_dir/antenna.rpt]
+puts "eco: $remaining antenna violations"
+
+extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+report_scenes $stage_dir/slack.rpt
+write_db $stage_dir/eco.odb
