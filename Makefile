@@ -59,6 +59,8 @@ include tools/equivalence.mk
 # clock tree, routing, fill, final views and GDS
 include tools/backend.mk
 
+# hand-off views and report for chip integration
+include tools/handoff.mk
 
 # floorplan and scan targets of the plan, held on the placed design
 check: $(FLOW_DIR)/detail_place/detail_place.odb
