@@ -173,7 +173,8 @@ module fifo_read (
 
     always_ff @(posedge clk) begin
         if (load_output) begin
-            sym_data <= queue_count != 2'd0 ? queue[queue_head] : arriving_word;
+            // the head never reaches 3 after reset; the explicit select keeps that state defined
+            sym_data <= queue_count != 2'd0 ? (queue_head[1] ? queue[2] : queue[queue_head[0]]) : arriving_word;
         end
     end
 

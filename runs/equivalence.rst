@@ -2,15 +2,16 @@ Equivalence of the placed netlist
 =================================
 
 ``make equivalence`` proves the netlist written after detailed placement equal to the RTL. That netlist holds the
-scan flip-flops, the eight stitched chains with their four lockup latches, the repair buffers and the tap cells.
+scan flip-flops, the eight stitched chains with their six lockup latches, the repair buffers and the tap cells.
 Both designs are compared with ``scan_en`` held at 0 and without the ``scan_out`` ports, which the RTL ties low and
 the chains drive. The proof runs in two steps that meet at the synthesized netlist: the RTL against the synthesized
 netlist, guided by the stage files that synthesis writes, and the synthesized netlist against the placed one. Each
 step has to pass on its own, so the placed netlist equals the RTL. The commands, options and log lines are in
 ``tools/equivalence.mk`` and ``tools/equivalence_excerpts.rst``.
 
-The run took the RTL of every unit in ``rtl/`` with the stand-ins for the symbol formatter and the output FIFO that
-the first placement used, since their RTL had not landed. Synthesis gave 53,856 cells with 10,613 flip-flops.
+The first run took the stand-ins for the symbol formatter and the output FIFO that the first placement used. The
+run below takes the RTL of every unit in ``rtl/``, the real formatter and FIFO included. Synthesis gave 54,850 cells
+with 11,462 registers.
 
 Result
 ------
@@ -25,24 +26,48 @@ Result
      - time, 8 threads
      - result
    * - RTL to synthesis
-     - RTL, 10,774 register bits
-     - synthesized netlist, 10,678 storage cells
-     - 609
-     - 25.3 s
+     - RTL, 11,625 register bits
+     - synthesized netlist, 11,528 storage cells
+     - 612
+     - 23.0 s
      - equal
    * - synthesis to placement
-     - synthesized netlist, 10,678 storage cells
-     - placed netlist, 10,682 storage cells
-     - 22,533
-     - 1.2 s
+     - synthesized netlist, 11,528 storage cells
+     - placed netlist, 11,534 storage cells
+     - 24,415
+     - 1.4 s
      - equal
 
-The storage cells include the 65 clock gates, and the placed netlist adds the four lockup latches. The RTL has 96
-register bits more than the synthesized netlist, all unread (below). The whole target took 28 s on a built flow,
-and 56 s from an empty build folder through synthesis, the layout stages to detailed placement and both steps.
+The storage cells include the clock gates, and the placed netlist adds the six lockup latches. The RTL has 97
+register bits more than the synthesized netlist, all unread: the 96 bits named below and
+``u_sym_format.written_address[9]``, which only an assertion reads. The whole target took 31 s on a built flow, the
+reference included, and 57 s from an empty build folder through synthesis, the layout stages to detailed placement
+and both steps.
 
-Cause
------
+An undefined read in the output queue
+-------------------------------------
+
+With the real formatter and FIFO the first step no longer ended. It ran out of its 420 s budget after 384 s with
+46,588 compare points of the stage files undecided and no relation found between the registers. The RTL with the
+stand-ins had passed in 25 s.
+
+The cause is one read in ``fifo_read``. Its output queue has three entries and a two-bit head, and the word leaves
+as ``queue[queue_head]``. Reset and the wrap at 2 keep the head below 3, but a head of 3 reads past the end, which
+the RTL leaves as x and which synthesis warns of. Registers start free in this comparison, so the checker reaches a
+head of 3 as well. There the RTL word may hold any value while the netlist holds the one that synthesis chose, and
+with every x of the RTL taken as any possible value no register relation could be proved.
+
+Two runs isolate it, each of the first step alone on 4 threads. The same inputs, with an x of the RTL allowed to
+take the value that the netlist has, passed in 29 s. A copy of the RTL in which only that read was defined, as
+``queue_head[1] ? queue[2] : queue[queue_head[0]]``, passed in 24 s with x taken as any value, so neither the
+signed squares of ``corr_peak`` nor the other changes since the stand-in run stand in the way.
+
+The read is now defined in the RTL as above, since it is a fault of the RTL and not of the proof: the head never
+reaches 3 after reset, but nothing in the RTL said what a head of 3 reads. Both steps keep the strict reading of x.
+With that change the whole target passed in 64 s from an empty build folder on 8 threads (both steps equal).
+
+Why the proof has two steps
+---------------------------
 
 Earlier attempts asked for one proof from the RTL to the placed netlist and ended without an answer. The stage
 files lead the checker from the RTL to the netlist as synthesis wrote it, but the last step of that chain, to the
@@ -122,6 +147,12 @@ unchanged; the second gave no proof, listed 13 differing points, the data inputs
 answers "no proof" rather than "different" here because, with registers paired by behaviour, it does not rule out
 another pairing, but only a pass counts.
 
+The looser reading of x in the first step was checked the same way, near the undefined read. In a copy of the
+synthesized netlist the cell ``u_sym_fifo.u_read._0535_``, which takes bit 5 of queue entry 2 for a head of 2, took
+bit 5 of entry 1 instead. The first step on that copy, on 4 threads with a 600 s budget, ended with exit status 2
+after 534 s, with no relation found between the registers. A head of 2 is reached after reset, so the looser
+reading does not let this fault pass.
+
 Not checked
 -----------
 
@@ -132,5 +163,4 @@ Not checked
 - Reset values and the first clock ticks: pairing by behaviour compares the designs from a few ticks after any
   start state. The four-state reset simulation covers the reset.
 - The six SRAMs, which are compared at their pins only.
-- The RTL of the symbol formatter and the output FIFO, until it replaces the stand-ins, and the netlists after the
-  clock tree and routing, which the flow in continuous integration does not reach.
+- The netlists after the clock tree and routing, which the flow in continuous integration does not reach.
