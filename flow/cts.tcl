@@ -28,40 +28,33 @@ if {[llength $scan_buffers]} {
     remove_buffers {*}$scan_buffers
 }
 
-# clk_smp trunk: from the mux along the middle band to the centre of the sinks, a buffer beside the mux and
-# others evenly spaced at most a step apart; the last one drives the net on which the tree is built
+# clk_smp trunk: an inverter beside the mux drives the run along the middle band, and a second one at the centre of
+# the sinks drives the net on which the tree is built. Two inverters cost about half as much as two clock buffers at
+# ss, and insert_buffer takes no inverter, so they are placed and connected in the database.
 set mux [$block findInst u_clk_smp_mux.u_mux]
 lassign [sink_centre $block [[$mux findITerm X] getNet]] centre_x centre_y
 lassign [inst_centre $mux] mux_x mux_y
-set length [expr {abs($centre_y - $mux_y) + abs($centre_x - $mux_x)}]
-set count [expr {max(1, int(ceil($length / double($::env(CTS_TRUNK_STEP) * $micron))))}]
-set points {}
-for {set index 0} {$index <= $count} {incr index} {
-    set along [expr {$length * $index / double($count)}]
-    set rise [expr {abs($centre_y - $mux_y)}]
-    if {$along <= $rise} {
-        set y [expr {$mux_y + ($centre_y > $mux_y ? $along : -$along)}]
-        lappend points [list $mux_x [expr {round($y)}]]
-    } else {
-        set x [expr {$mux_x + ($centre_x > $mux_x ? 1 : -1) * ($along - $rise)}]
-        lappend points [list [expr {round($x)}] $centre_y]
-    }
-}
 set net [[$mux findITerm X] getNet]
+set master [[ord::get_db] findMaster $::env(CTS_TRUNK_INVERTER)]
+set driver [$mux findITerm X]
+$driver disconnect
 set trunk {}
-foreach point $points {
-    lassign $point x y
-    set buffer [insert_buffer -buffer_cell $::env(CTS_TRUNK_CELL) -net [$net getName] \
-        -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-        -buffer_name clk_smp_trunk -net_name clk_smp_trunk]
-    set inst [$block findInst [get_name $buffer]]
+foreach x [list $mux_x $centre_x] y [list $mux_y $centre_y] index {0 1} {
+    set inst [odb::dbInst_create $block $master clk_smp_trunk_$index]
+    set input [odb::dbNet_create $block clk_smp_trunk_$index]
+    $input setSigType CLOCK
+    $driver connect $input
+    [$inst findITerm A] connect $input
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
     lappend trunk $inst
-    set net [[$inst findITerm X] getNet]
+    set driver [$inst findITerm Y]
 }
+$driver connect $net
+global_connect
 set_dont_touch [get_cells {u_clk_smp_mux.u_mux u_clk_fec_mux.u_mux u_clk_ahb_mux.u_mux}]
 set_dont_touch [lmap inst $trunk { get_cells [$inst getName] }]
-set smp_root [$net getName]
-puts [format "cts: clk_smp trunk of %d buffers from %.1f %.1f to the sink centre %.1f %.1f" [llength $trunk] \
+puts [format "cts: clk_smp trunk of %d inverters from %.1f %.1f to the sink centre %.1f %.1f" [llength $trunk] \
     [expr {$mux_x / double($micron)}] [expr {$mux_y / double($micron)}] \
     [expr {$centre_x / double($micron)}] [expr {$centre_y / double($micron)}]]
 
@@ -80,8 +73,8 @@ foreach mux $muxes {
 # the muxes sit at the pins and the trunk is built, so the nets up to the trunk's end get no tree of their own
 set trunk_nets [lmap inst $trunk { [[$inst findITerm A] getNet] getName }]
 set_cts_config -skip_nets [concat {clk_smp clk_fec clk_ahb} $trunk_nets]
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-    -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none -no_gate_clones
+clock_tree_synthesis -buf_list [concat $::env(CTS_INVERTERS) $::env(CTS_BUFFERS)] -root_buf $::env(CTS_ROOT_BUFFER) \
+    -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_SINK_SLEW) -apply_ndr none -no_gate_clones
 
 foreach mux $muxes {
     $mux setPlacementStatus PLACED

@@ -1,6 +1,8 @@
 # synthesis
+# and2_0 beside an o21ai or a clkbuf_1 breaks the npc.2 spacing rule, so it is barred here and in every layout stage
 DONT_USE_CELLS := *probe* *lpflow* *sdlclkp* *dlclkp* *dlx* *dlrtn* *dlrtp* *dlrbn* *dlrbp* *dlygate* *dlymetal* \
-    *clkdlybuf* *sdf* *sedf* *edfx* *dfxbp* *dfrbp* *dfsbp* *dfbb* *dfrtn*
+    *clkdlybuf* *sdf* *sedf* *edfx* *dfxbp* *dfrbp* *dfsbp* *dfbb* *dfrtn* *and2_0*
+export LAYOUT_DONT_USE := sky130_fd_sc_hd__and2_0
 
 # floorplan
 export CORE_UTILIZATION := 46
@@ -25,6 +27,12 @@ export PIN_LAYER_VERTICAL := met2
 # routing layers
 export MIN_ROUTING_LAYER := met1
 export MAX_ROUTING_LAYER := met4
+
+# clock tree
+export CTS_TRUNK_INVERTER := sky130_fd_sc_hd__clkinv_16
+export CTS_INVERTERS := sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+# a slew limit at the registers alone leaves the inner levels free to drive more, so the tree is shallower
+export CTS_SINK_SLEW := 0.2
 
 # placement
 # east-west traffic crosses the middle band between the macro rows, which overflowed at 0.60

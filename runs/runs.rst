@@ -36,3 +36,11 @@ Runs
      - as first_route
      - as first_route
      - clk_smp 3.672 ns at ss (limit 3.5), skew 0.362
+   * - `clock_insertion <clock_insertion.rst>`_
+     - final views
+     - func ss 0.272, tt 3.185, ff 3.946; shift ss 14.502
+     - 0.00
+     - worst 0.048 (func ff), met at every corner
+     - 2,009 tracks at global route, none after detailed route
+     - 0
+     - 857,760 routed, hold cells 0.21%; clk_smp 3.246 ns at ss, skew 0.358
