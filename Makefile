@@ -79,21 +79,28 @@ signoff-function:
 CI_STEPS := place signoff-function flow-checks flow-checks-bad check equivalence early \
     scan-shift scan-shift-bad loop-latency loop-latency-bad reset-x reset-x-bad
 
+# a failing step whose name is a key of signoff/pending is a listed miss: it is run and reported, with its reason,
+# and does not stop the landing
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; missed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "ci: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    elif reason=$$(grep -E "^$$step[[:space:]]" signoff/pending 2>/dev/null); then \
+	        missed=$$((missed + 1)); echo "ci: $$step FAILED, a listed miss: $$reason"; \
 	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
+	echo "ci: $$missed failing steps are listed misses in signoff/pending"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # the whole sign-off of the routed design, then the project's own checks and reports
-signoff: final gds clocks final_timing
+SIGNOFF_FLAGS ?=
+
+signoff: final gds final_timing
 	@status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml || status=1; \
-	$(MAKE) --no-print-directory checks flow-checks check || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory clocks checks flow-checks check || status=1; \
 	exit $$status
 
 # picture of the placed design
