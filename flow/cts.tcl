@@ -40,7 +40,7 @@ set driver [$mux findITerm X]
 $driver disconnect
 set trunk {}
 foreach x [list $mux_x $centre_x] y [list $mux_y $centre_y] index {0 1} {
-    set inst [odb::dbInst_create $block $master clk_smp_trunk_$index]
+    set inst [odb::dbInst_create $block $master clk_smp_trunk_inverter_$index]
     set input [odb::dbNet_create $block clk_smp_trunk_$index]
     $input setSigType CLOCK
     $driver connect $input
