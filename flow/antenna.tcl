@@ -4,14 +4,15 @@ set database $::env(FLOW_DIR)/global_route/global_route.odb
 set clock_tree_built 1
 source flow/scenes.tcl
 
-# the SRAM views carry no antenna values, so each input is given a gate area, as the run-time LEF copy states
+# the SRAM views carry no antenna values, so each input, clocks included, is given a gate area, as the run-time LEF
+# copy states
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
         if {![$master isBlock]} {
             continue
         }
         foreach mterm [$master getMTerms] {
-            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
                 if {![$mterm hasDefaultAntennaModel]} {
                     $mterm createDefaultAntennaModel
                 }

@@ -17,7 +17,9 @@ report_scenes $stage_dir/slack_before.rpt
 # maximum RC makes the fast corner look slower than it is
 global_route -start_incremental
 lift_scan_enable
-repair_design
+# the margins leave room for what rerouting the touched nets adds: without them a repair buffer driving an antenna
+# diode came out at 0.88 ns of slew against the 0.75 ns bound
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 hold_scan_enable
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -few_cells
 set added [repair_hold hold_eco $::env(ECO_HOLD_MARGIN)]
@@ -27,6 +29,15 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $stage_dir/violations.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+# a second round for the slew and load of the rerouted nets, on their extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $stage_dir/violations_second.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 set remaining [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "eco: $remaining antenna violations"
 

@@ -4,6 +4,10 @@ read_liberty $::env(FAST_LIB)
 foreach lib $::env(MACRO_LIBS) {
     read_liberty $lib
 }
+
+# cells that repair must not use, for the layout rules they break
+set_dont_use [get_lib_cells $::env(LAYOUT_DONT_USE)]
+
 read_db $database
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

@@ -1,8 +1,9 @@
 # synthesis
-# and2_0 beside an o21ai or a clkbuf_1 breaks the npc.2 spacing rule, so it is barred here and in every layout stage
+# and2_0 beside an o21ai or a clkbuf_1 breaks the npc.2 spacing rule, so it is barred here and in every layout
+# stage, where an explicit list also has to bar the probe and low-power cells
 DONT_USE_CELLS := *probe* *lpflow* *sdlclkp* *dlclkp* *dlx* *dlrtn* *dlrtp* *dlrbn* *dlrbp* *dlygate* *dlymetal* \
     *clkdlybuf* *sdf* *sedf* *edfx* *dfxbp* *dfrbp* *dfsbp* *dfbb* *dfrtn* *and2_0*
-export LAYOUT_DONT_USE := sky130_fd_sc_hd__and2_0
+export LAYOUT_DONT_USE := sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*
 
 # floorplan
 export CORE_UTILIZATION := 46
