@@ -7,7 +7,7 @@ and FEC decoder to the east. This note gives what the chip integrator needs to p
 copies. Word formats, the register map and the behaviour at the ports are in the specification and in the
 Alyssum-SYNC interface document.
 
-All figures below are from the routed run of commit 6dff4b2.
+All figures below are from the routed run of commit 7fbdee7 (runs/signoff_final.rst).
 
 Views
 -----
@@ -185,20 +185,49 @@ measured from the clock pin with a ``sky130_fd_sc_hd__buf_4`` driving it, on the
      - clk_fec insertion, skew (ns)
      - clk_ahb insertion, skew (ns)
    * - ss_100C_1v60
-     - 3.672, 0.362
-     - 1.942, 0.160
-     - 0.988, 0.052
+     - 3.346, 0.445
+     - 1.239, 0.108
+     - 0.879, 0.086
    * - tt_025C_1v80
-     - 2.014, 0.178
-     - 1.072, 0.085
-     - 0.533, 0.031
+     - 1.852, 0.229
+     - 0.692, 0.064
+     - 0.483, 0.055
    * - ff_n40C_1v95
-     - 1.340, 0.115
-     - 0.712, 0.061
-     - 0.350, 0.021
+     - 1.242, 0.146
+     - 0.467, 0.050
+     - 0.324, 0.042
 
-The timing views carry the same latency as the minimum and maximum clock tree path of each clock pin, measured
-from the pin without a driver (``clk_smp`` at ss: 3.40 to 3.76 ns at zero input transition).
+The timing views carry the latency of the minimum and maximum clock tree path of each clock pin, measured from the
+pin without a driver.
+
+Worst slack of the block on its extracted parasitics, with the ``buf_4`` drivers and 10 fF loads of its own
+constraints (``build/handoff/report.txt`` repeats it from the final reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - func setup (ns)
+     - func hold (ns)
+     - shift setup (ns)
+     - shift hold (ns)
+   * - ss_100C_1v60
+     - 0.346
+     - 0.219
+     - 15.241
+     - 0.412
+   * - tt_025C_1v80
+     - 3.816
+     - 0.096
+     - 17.089
+     - 0.199
+   * - ff_n40C_1v95
+     - 4.313
+     - 0.049
+     - 17.751
+     - 0.094
+
+Hold repair added 588 cells of 3,321.9 um2, 0.40% of the 840,850 um2 of standard cells in the final netlist.
 
 Port budgets. The neighbours launch and capture at the ports with matched latency. The block's input and output
 delays are therefore counted from the mean clock arrival at its registers, not from the edge at the clock pin
@@ -325,12 +354,10 @@ Known limits
 
 - The SRAMs have typical Liberty only (tt, 1.8 V, 25 C), used at every corner with a 10% derate. Every figure
   whose path passes through a macro, in the report and in the views, is an estimate.
-- ``clk_smp`` reaches its registers 3.672 ns after the pin at ss, 0.172 ns over the specification's 3.5 ns. It
-  meets the limit at tt and ff, and its skew meets 0.6 ns at every corner. The clock tree is being reworked, and
-  the views and this note follow the next routed run.
 - The views leave out path exceptions given with ``-to`` or ``-through``. In the functional constraints these are
   the crossing bounds into registers inside the block and the bound on ``scan_out``, so the model can only be
   tighter than the block.
-- Without a driver at the pins, the thinnest hold in the views is at ``smp_valid`` at ff, 0.021 ns. With the
-  ``buf_4`` driver of the block's own constraints it is 0.057 ns.
+- The thinnest hold of the block with the ``buf_4`` driver of its own constraints is 0.049 ns, at ff in the
+  functional mode. Without a driver at the pins, as in the views, it is smaller; the top's own drivers and wires
+  add to it.
 - The met5 and met4 power straps end about 30 um inside the outline (see Power).
