@@ -44,3 +44,19 @@ Runs
      - 2,009 tracks at global route, none after detailed route
      - 0
      - 857,760 routed, hold cells 0.21%; clk_smp 3.246 ns at ss, skew 0.358
+   * - `signoff_full1 <signoff_full1.rst>`_
+     - whole sign-off (frozen copy of 6dff4b2)
+     - func ss 0.432, tt 3.976, ff 4.419; shift ss 15.668
+     - 0.00
+     - worst 0.054 (func ff)
+     - none after detailed route
+     - 5 (npc.2)
+     - 846,806; SIGNOFF FAIL on drc and record
+   * - `signoff_final <signoff_final.rst>`_
+     - whole sign-off of 7fbdee7
+     - func ss 0.426, tt 3.747, ff 4.293; shift ss 15.323
+     - 0.00
+     - worst 0.046 (func ff)
+     - none after detailed route
+     - 0
+     - 840,850; SIGNOFF PASS
