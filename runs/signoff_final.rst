@@ -67,9 +67,21 @@ cost 0.23 ns of setup, and was dropped.
 
 The per-corner figures of the failing run were not kept: the final run wrote into the same sign-off folder.
 
+``make signoff`` on the same scripts
+-------------------------------------
+
+``make signoff THREADS=8`` then rebuilt the design in the default build folders from synthesis to GDS and ran the
+whole sign-off and the project's own checks in 32 minutes::
+
+    PASS  drc          3 of 3 items passed, 1453 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS alyssum_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    pass  8 scan chains of 8
+    floorplan check: passed
+
 Not checked
 -----------
 
-``make signoff`` itself was not repeated on the final scripts. The release bars (``--release``) were not run. The
+The release bars (``--release``) were not run. The
 SRAMs are black boxes in DRC and LVS, and their timing is from typical Liberty only, so paths through them are
 estimates.
