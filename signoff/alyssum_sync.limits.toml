@@ -85,3 +85,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_burst_mbaud"
 min = 76.0
+
+# outline at RTL freeze: 46% standard-cell utilization at placement over the core less the six macros, about
+# 1.6:1, with the die ring
+
+[[goal]]
+figure = "die_area_um2"
+max = 3300000
