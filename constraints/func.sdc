@@ -26,7 +26,8 @@ set other_mode_ports {scan_in[*] scan_out[*]}
 set other_mode_bound 12.500
 source $constraints/other_mode.sdc
 
-set reset_bounds {rst_smp_n 12.500 rst_fec_n 11.904 rst_ahb_n 20.000}
+# rst_ahb_n is timed with the bus inputs in ahb.sdc
+set reset_bounds {rst_smp_n 12.500 rst_fec_n 11.904}
 source $constraints/resets.sdc
 source $constraints/crossings.sdc
 source $constraints/scan_hops.sdc

@@ -18,6 +18,7 @@ set other_mode_ports {smp_valid smp_data[*] desc_valid desc_data[*] desc_ready s
 set other_mode_bound 40.000
 source $constraints/other_mode.sdc
 
+# every reset is held high while the chains shift, rst_ahb_n too, so none is timed against scan_clk
 set reset_bounds {rst_smp_n 40.000 rst_fec_n 40.000 rst_ahb_n 40.000}
 source $constraints/resets.sdc
 source $constraints/memories.sdc

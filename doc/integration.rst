@@ -259,6 +259,10 @@ the paths that it captures, and the other way round for one clocked earlier.
      - AHB-Lite fabric, north
      - clk_ahb
      - input 11.0, output 10.0
+   * - ``rst_ahb_n``
+     - AHB-Lite fabric, north
+     - clk_ahb
+     - input 11.0
    * - ``scan_in``, ``scan_out``
      - tester, south
      - scan_clk (shift mode)
@@ -270,11 +274,11 @@ except the clocks and resets.
 Resets
 ------
 
-Each domain has its own active-low reset, asserted asynchronously and released through a two-stage synchronizer
-of its domain, which scan mode bypasses. The release may be asynchronous to the clock. The AHB slave's response
-registers are the exception: ``rst_ahb_n`` releases them directly, so that a transfer presented in the first
-``clk_ahb`` cycle after the release is taken. At an edge too close to the release they keep their reset values,
-because no transfer can be presented there.
+Each domain has its own active-low reset, asserted asynchronously. ``rst_smp_n`` and ``rst_fec_n`` may be released
+at any time and reach their domains through a two-stage synchronizer, which scan mode bypasses. ``rst_ahb_n`` is the
+bus's HRESETn and must be released as AHB-Lite requires, after a rising edge of ``clk_ahb`` with the bus input delay.
+It releases the AHB slave's response registers directly, so that a transfer presented in the first ``clk_ahb`` cycle
+after the release is taken, and its recovery and removal at those registers are timed in the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -290,11 +294,12 @@ because no transfer can be presented there.
      - none beyond the asynchronous assertion
    * - ``rst_ahb_n``
      - clk_ahb
-     - low for at least two ``clk_ahb`` cycles (40 ns at 50 MHz)
+     - released after a rising ``clk_ahb`` edge within 11.0 ns, at the same edge as the bus master's reset, and low
+       for at least two ``clk_ahb`` cycles (40 ns at 50 MHz)
 
 What a reset of one domain alone does at the ports is given in the interface document, section Resets. The
-timing views model each reset pin with a setup arc to its clock, from the block's one-period bound on the reset
-path. Hold is not checked on the reset pins.
+timing views model ``rst_smp_n`` and ``rst_fec_n`` with a setup arc to their clocks, from the block's one-period
+bound on the reset path, without a hold check. ``rst_ahb_n`` has recovery and removal arcs to ``clk_ahb``.
 
 Scan
 ----

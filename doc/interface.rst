@@ -180,10 +180,13 @@ Shared resources
 Resets
 ------
 
-Each reset is active low, asserted asynchronously and released through a two-stage synchronizer of its domain. The AHB
-slave's response registers and the synchronizers that feed them are the exception: ``rst_ahb_n`` releases them
-directly, so that a transfer presented in the first cycle after the release is taken. ``rst_ahb_n`` must be held low
-for at least two ``clk_ahb`` cycles.
+Each reset is active low and asserted asynchronously. ``rst_smp_n`` and ``rst_fec_n`` may be released at any time
+and reach their domains through a two-stage synchronizer. ``rst_ahb_n`` is the bus's HRESETn. As AHB-Lite requires,
+it is released synchronously, after a rising edge of ``clk_ahb`` and no later than the input delay of the bus inputs
+(11.0 ns), at the same edge as the bus master's reset. It releases ``ahb_hreadyout``, ``ahb_hresp``, the pending
+transfer and the synchronizers that feed them directly, so that a transfer presented in the first cycle after the
+release is taken, and the rest of the bus side two edges later. ``rst_ahb_n`` must be held low for at least two
+``clk_ahb`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +210,10 @@ for at least two ``clk_ahb`` cycles.
        ``sym_ready`` in the first cycle moves nothing.
    * - ``rst_ahb_n``
      - ``ahb_hreadyout`` 1 and ``ahb_hresp`` OKAY at once; the transfer in progress gets no response. An access that
-       ``clk_smp`` has started completes there without acknowledge; one not yet started is never done. Registers,
-       tables and traffic are unaffected.
+       ``clk_smp`` has started completes there without acknowledge; one not yet started is never done. A transfer
+       presented while ``rst_ahb_n`` is low is ignored, so its data phase ends at the next edge with OKAY, a write
+       changes nothing and ``ahb_hrdata`` is not valid. Registers, tables and traffic are unaffected.
      - A transfer is accepted in the first cycle and launched at the fourth ``clk_ahb`` edge after the release, so it
        has two wait states more than an isolated access (7 to 8 for a register, 10 for a table read), or more while an
-       access cut by the reset still waits for a table port.
+       access cut by the reset still waits for a table port. One presented in the second cycle has one wait state
+       more than an isolated access (6 to 7 for a register), and from the third cycle on the isolated counts hold.

@@ -368,11 +368,15 @@ Clocks, modes and resets
 
 The functional clocks are asynchronous to each other. Each tree starts at a ``clock_mux`` that selects
 ``scan_clk`` when ``scan_mode`` is 1. In ``func`` mode ``scan_mode`` and ``scan_en`` are 0, in ``shift`` mode both
-are 1. Each domain has an active-low reset, asserted asynchronously and released through a two-stage synchronizer
-that scan mode bypasses. The AHB slave's response registers and their synchronizers are the exception:
-``rst_ahb_n`` releases them directly, so that a transfer in the first cycle after the release is taken. At an edge
-too close to the release they keep their reset values, because no transfer can be presented there. Only a domain's own reset acts asynchronously on it, and another domain's reset arrives as
-a synchronous flush.
+are 1. Each domain has an active-low reset that is asserted asynchronously. ``rst_smp_n`` and ``rst_fec_n`` may also
+be released at any time, and each reaches its domain through a two-stage synchronizer that scan mode bypasses.
+``rst_ahb_n`` is the bus's HRESETn and keeps to the AHB-Lite rule: it is released synchronously, after a rising
+edge of ``clk_ahb``, with the input delay of the other bus inputs (11.0 ns), at the same edge as the bus master's
+reset. It releases the AHB slave's response registers and the synchronizers that feed them directly, so that a
+transfer in the first cycle after the release is taken, and its recovery and removal at those registers are timed
+in ``func`` mode at every corner. The rest of the bus side leaves reset two edges later through the domain's
+synchronizer. Only a domain's own reset acts asynchronously on it, and another domain's reset arrives as a
+synchronous flush.
 
 .. list-table:: reset of one domain alone
    :header-rows: 1
@@ -741,4 +745,6 @@ The band between the south macros (416.5 um high) and the north macros (397.5 um
 
 Ports. Input budgets leave 12.5 - 5.0 - 0.375 = 7.1 ns for the sample path into the input-stage registers, 5.2 ns
 for the descriptor path, and on clk_fec 6.1 ns from the output register to ``sym_data``. Every port is registered
-at the boundary, so these paths hold a register and a buffer.
+at the boundary, so these paths hold a register and a buffer. ``rst_ahb_n`` has 20.0 - 11.0 - 0.6 = 8.4 ns, less
+the recovery time, to reach the reset pins of the response registers, and its removal check asks that the path be
+longer than the clock latency at those registers plus the removal time and the hold uncertainty.

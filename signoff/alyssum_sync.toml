@@ -44,6 +44,8 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "accesses are 32 bits wide, so the byte address bits are ignored, and the slave treats SEQ and NONSEQ alike"
 
+# rst_ahb_n has no entry: in func it is a clk_ahb input with the bus input delay, released after a clk_ahb edge,
+# and its paths to the clk_ahb registers that it clears are timed for recovery and removal
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
@@ -57,12 +59,6 @@ modes = ["func"]
 from = ["rst_fec_n"]
 to = ["u_rst_fec_sync.stage1", "u_rst_fec_sync.stage2"]
 reason = "clk_fec reset, asserted asynchronously and released through its two-stage synchronizer"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["rst_ahb_n"]
-reason = "clk_ahb reset: its synchronizer releases the bus side, and the pin itself releases the slave's response registers (hreadyout, hresp, pending) and the synchronizers that feed them, so that a transfer in the first cycle after the release is taken; at an edge too close to the release those registers keep their reset values because no transfer can be presented there"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -80,6 +76,12 @@ scheme = "qualified"
 from = ["u_ahb_regs.u_register_side.held_read_data"]
 to = ["u_ahb_regs.u_bus_side.ahb_hrdata"]
 reason = "held on clk_smp from before the acknowledge level rises, and taken on clk_ahb only when the synchronized acknowledge is seen"
+
+# rst_ahb_n is the bus's HRESETn, released after a clk_ahb edge, and takes the AHB-Lite input budget
+[[timing.port]]
+name = ["rst_ahb_n"]
+modes = ["func"]
+input_ns = [0.0, 11.0]
 
 [[timing.macro_pin]]
 name = ["u_replay_lo.u_sram/addr0*", "u_replay_lo.u_sram/addr1*", "u_replay_lo.u_sram/wmask0*", "u_replay_hi.u_sram/addr0*", "u_replay_hi.u_sram/addr1*", "u_replay_hi.u_sram/wmask0*", "u_pn_table.u_sram/addr0*", "u_pn_table.u_sram/addr1*", "u_pn_table.u_sram/wmask0*", "u_drift_table.u_sram/addr0*", "u_drift_table.u_sram/addr1*", "u_drift_table.u_sram/wmask0*", "u_sym_fifo.u_fifo_lo.u_sram/addr0*", "u_sym_fifo.u_fifo_lo.u_sram/addr1*", "u_sym_fifo.u_fifo_lo.u_sram/wmask0*", "u_sym_fifo.u_fifo_hi.u_sram/addr0*", "u_sym_fifo.u_fifo_hi.u_sram/addr1*", "u_sym_fifo.u_fifo_hi.u_sram/wmask0*"]

@@ -49,6 +49,13 @@ module ahb_master (
     localparam int TABLE_WRITE_WAITS_MIN = 6;
     localparam int TABLE_READ_WAITS_MIN = 8;
     localparam int FIRST_AFTER_RESET_WAITS_MIN = 7;
+    // wait states of a register access presented in the second cycle after the release of rst_ahb_n
+    localparam int SECOND_AFTER_RESET_WAITS_MIN = 6;
+    localparam int SECOND_AFTER_RESET_WAITS_MAX = 7;
+    // rst_ahb_n is released within the bus input delay after a clk_ahb edge
+    localparam int RELEASE_DELAY_MAX_NS = 11;
+    // an unused register address, which reads 0
+    localparam logic [11:0] UNUSED_ADDRESS = 12'h018;
     // an isolated access, with no port 1 read of its entry and no write-back pending, has the interface's isolated
     // count; the bus idles before it long enough for the previous handshake to return to zero
     localparam int REGISTER_WAITS_ISOLATED_MAX = 6;
@@ -62,7 +69,8 @@ module ahb_master (
     int           count;
     string        test_name;
     bit           drive_now;
-    bit           after_ahb_reset;
+    int           after_reset_waits_min;
+    int           last_waits;
     bit           isolated;
     realtime      smp_release_time;
     int unsigned  random;
@@ -83,7 +91,7 @@ module ahb_master (
         done = 0;
         ahb_reset_n = 1;
         drive_now = 0;
-        after_ahb_reset = 0;
+        after_reset_waits_min = 0;
         isolated = 0;
         smp_release_time = -1.0e9;
         random = bench_random::seeded(32'hab);
@@ -142,6 +150,7 @@ module ahb_master (
         end while (!ahb_hreadyout);
         read_data = ahb_hrdata;
         error = ahb_hresp;
+        last_waits = waits;
         if (error) begin
             if (waits != 1) begin
                 fail($sformatf("ERROR response to 0x%03h after %0d wait states, one expected", address, waits));
@@ -149,8 +158,8 @@ module ahb_master (
         end
         else begin
             minimum = address < 12'h400 ? REGISTER_WAITS_MIN : write ? TABLE_WRITE_WAITS_MIN : TABLE_READ_WAITS_MIN;
-            if (after_ahb_reset && minimum < FIRST_AFTER_RESET_WAITS_MIN) begin
-                minimum = FIRST_AFTER_RESET_WAITS_MIN;
+            if (minimum < after_reset_waits_min) begin
+                minimum = after_reset_waits_min;
             end
             if (waits < minimum || (address < 12'h400 && waits > REGISTER_WAITS_MAX)) begin
                 fail($sformatf("%s 0x%03h completed after %0d wait states", write ? "write" : "read", address, waits));
@@ -160,7 +169,7 @@ module ahb_master (
                          address, waits);
             end
         end
-        after_ahb_reset = 0;
+        after_reset_waits_min = 0;
         isolated = 0;
     endtask
 
@@ -210,9 +219,14 @@ module ahb_master (
         end
     endtask
 
-    // the master idles while its own reset is asserted, and starts again in the first cycle after it
-    task automatic reset_pulse();
+    // The master idles while its reset is asserted. rst_ahb_n is released after an edge, and the master's first
+    // transfer is presented in the first cycle after the release (lead 0), in the second (lead 1), or in the last
+    // cycle of the reset (lead -1), which the slave must ignore.
+    task automatic reset_pulse(int lead);
         int offset;
+        int release_delay;
+        logic [31:0] read_data;
+        bit error;
         random = bench_random::step(random);
         offset = 2 + random % 15;
         #(offset);
@@ -225,11 +239,46 @@ module ahb_master (
             #1;
             check_reset_outputs("during rst_ahb_n");
         end
-        #(offset);
+
+        if (lead < 0) begin
+            ahb_hsel = 1'b1;
+            ahb_haddr = UNUSED_ADDRESS;
+            ahb_htrans = NONSEQ;
+            ahb_hwrite = 1'b1;
+        end
+        random = bench_random::step(random);
+        release_delay = 1 + random % RELEASE_DELAY_MAX_NS;
+        @(posedge clk_ahb);
+        #1;
+        idle();
+        #(release_delay - 1);
         ahb_reset_n = 1'b1;
-        drive_now = 1;
-        after_ahb_reset = 1;
-        $display("bus   %t: rst_ahb_n released, next access in the first cycle", $realtime);
+        $display("bus   %t: rst_ahb_n released %0d ns after the edge, first transfer %0d cycles after it", $realtime,
+                 release_delay, lead + 1);
+
+        if (lead < 0) begin
+            @(posedge clk_ahb);
+            if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+                fail($sformatf("transfer presented during rst_ahb_n: hreadyout %b hresp %b, ignored with OKAY expected",
+                               ahb_hreadyout, ahb_hresp));
+            end
+            $display("bus   %t: transfer presented during rst_ahb_n ignored", $realtime);
+        end else if (lead > 0) begin
+            @(posedge clk_ahb);
+            #1;
+            drive_now = 1;
+            after_reset_waits_min = SECOND_AFTER_RESET_WAITS_MIN;
+            transfer(0, UNUSED_ADDRESS, 0, WORD, read_data, error);
+            if (error || read_data !== 32'h0 || last_waits > SECOND_AFTER_RESET_WAITS_MAX) begin
+                fail($sformatf("read 0x%03h in the second cycle after rst_ahb_n: %s %08h after %0d wait states",
+                               UNUSED_ADDRESS, error ? "ERROR" : "OKAY", read_data, last_waits));
+            end
+            $display("bus   %t: read in the second cycle after rst_ahb_n after %0d wait states", $realtime,
+                     last_waits);
+        end else begin
+            drive_now = 1;
+            after_reset_waits_min = FIRST_AFTER_RESET_WAITS_MIN;
+        end
     endtask
 
     task automatic reset_write(logic [11:0] address, logic [31:0] data, int cycles);
@@ -251,7 +300,7 @@ module ahb_master (
             end
         end
         $display("bus   %t: rst_ahb_n asserted during the write to 0x%03h", $realtime, address);
-        reset_pulse();
+        reset_pulse(0);
     endtask
 
     function automatic bit near(logic [15:0] seen, logic [15:0] expected, logic [15:0] tolerance);
@@ -353,9 +402,13 @@ module ahb_master (
                 #1;
                 reset_write(address, data, mask);
             end
+            // the same reset while idle, released a cycle after the master's first transfer, a cycle before it and
+            // in step with it
             AHB_RESET_IDLE: begin
                 @(posedge clk_ahb);
-                reset_pulse();
+                reset_pulse(-1);
+                reset_pulse(1);
+                reset_pulse(0);
             end
             WAIT_SMP_RELEASE: begin
                 if (rst_smp_n) begin

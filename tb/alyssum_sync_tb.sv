@@ -221,9 +221,16 @@ module alyssum_sync_tb;
         forever #(AHB_PERIOD / 2.0) clk_ahb = ~clk_ahb;
     end
 
+    // rst_ahb_n is released after a clk_ahb edge, within the bus input delay
     initial begin
         #(97.3);
+        @(posedge clk_ahb);
+        #(7.0);
         rst_ahb_top_n = 1;
+    end
+
+    initial begin
+        #(97.3);
         #(31.1);
         rst_fec_n = 1;
         #(27.7);
