@@ -32,7 +32,7 @@ all: place
 floorplan: $(FLOW_DIR)/floorplan/floorplan.odb
 place: $(FLOW_DIR)/detail_place/detail_place.odb
 timing: $(FLOW_DIR)/detail_place/timing_func.rpt $(FLOW_DIR)/detail_place/timing_shift.rpt
-image: runs/placed.png
+image: runs/placed.png runs/units.png runs/congestion.png
 
 # the macro views' 0.04 ns slew limit on address and mask pins stops repair; constraints/memories.sdc bounds them
 $(FLOW_DIR)/lib/%.lib: $(MACRO_DIR)/lib/%.lib
@@ -61,6 +61,9 @@ include tools/backend.mk
 
 # hand-off views and report for chip integration
 include tools/handoff.mk
+
+# scan chain description and the shift simulation along it
+include tools/scan.mk
 
 # floorplan and scan targets of the plan, held on the placed design
 check: $(FLOW_DIR)/detail_place/detail_place.odb
@@ -107,6 +110,15 @@ signoff: final gds final_timing
 runs/placed.png: $(FLOW_DIR)/detail_place/detail_place.odb flow/picture.py
 	klayout -zz -r flow/picture.py -rd def_file=$(FLOW_DIR)/detail_place/detail_place.def \
 	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd out=$@ -rd width=1000 -rd height=640
+
+# placement coloured by unit with the macros named, and the overflow left after the global route and its repairs
+runs/units.png: $(FLOW_DIR)/detail_place/detail_place.odb flow/unit_picture.py
+	klayout -zz -r flow/unit_picture.py -rd def_file=$(FLOW_DIR)/detail_place/detail_place.def \
+	    -rd lefs="$(SC_LEF) $(MACRO_LEFS)" -rd out=$@ -rd width=800 -rd height=530
+runs/congestion.png: $(FLOW_DIR)/global_route/global_route.odb flow/unit_picture.py
+	klayout -zz -r flow/unit_picture.py -rd def_file=$(FLOW_DIR)/cts_repair/cts_repair.def \
+	    -rd congestion=$(FLOW_DIR)/global_route/congestion_repaired.rpt \
+	    -rd lefs="$(SC_LEF) $(MACRO_LEFS)" -rd out=$@ -rd width=800 -rd height=530
 
 clean:
 	rm -rf $(SYNTH_DIR) $(addprefix $(FLOW_DIR)/,$(FLOW_STAGES) equivalence lib)

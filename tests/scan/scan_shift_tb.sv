@@ -5,10 +5,17 @@ module scan_shift_tb;
     localparam int CHAINS = 8;
     localparam int LONGEST = 4096;
     localparam int WINDOW = 512;
+    localparam int SNAPSHOTS = 16;
 
     logic       scan_clk = 1'b0;
     logic [7:0] scan_in = 8'h00;
     logic [7:0] scan_out;
+
+    logic cell_value [CHAINS][LONGEST];
+    bit   cell_inverted [CHAINS][LONGEST];
+
+    // chain lengths, order, inversion and the shift protocol from the chain description
+    `include "scan_chains.svh"
 
     // shift mode with the resets released and the functional inputs quiet
     alyssum_sync dut (
@@ -37,13 +44,13 @@ module scan_shift_tb;
         .ahb_hreadyout (),
         .ahb_hresp     (),
         .scan_clk      (scan_clk),
-        .scan_mode     (1'b1),
-        .scan_en       (1'b1),
+        .scan_mode     (SHIFT_SCAN_MODE),
+        .scan_en       (SHIFT_SCAN_EN),
         .scan_in       (scan_in),
         .scan_out      (scan_out)
     );
 
-    always #20 scan_clk = !scan_clk;
+    always #(SHIFT_PERIOD / 2) scan_clk = !scan_clk;
 
     int   length [CHAINS];
     logic shifted_in [CHAINS][LONGEST + WINDOW];
@@ -51,7 +58,7 @@ module scan_shift_tb;
 
     function automatic bit window_matches(int chain, int delay, int cycles);
         for (int cycle = cycles - WINDOW; cycle < cycles; cycle++) begin
-            if (shifted_out[chain][cycle] !== shifted_in[chain][cycle - delay]) begin
+            if (shifted_out[chain][cycle] !== (shifted_in[chain][cycle - delay] ^ CHAIN_INVERTED[chain])) begin
                 return 1'b0;
             end
         end
@@ -63,14 +70,21 @@ module scan_shift_tb;
         int        cycles;
         int        flops;
         int        failed;
+        int        wrong_cells [CHAINS];
+        int        first_wrong [CHAINS];
 
-        // chain lengths from the stitch
+        if (DESCRIBED_CHAINS != CHAINS) begin
+            $display("scan-shift: FAIL, the description has %0d chains, the block %0d", DESCRIBED_CHAINS, CHAINS);
+            $fatal(1, "scan-shift failed");
+        end
         cycles = 0;
         flops = 0;
         for (int chain = 0; chain < CHAINS; chain++) begin
-            if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1
-                    || length[chain] > LONGEST) begin
-                $fatal(1, "scan-shift: no usable length for chain %0d", chain);
+            length[chain] = CHAIN_LENGTH[chain];
+            if (length[chain] < 1 || length[chain] > LONGEST) begin
+                $display("scan-shift: FAIL, chain %0d has an unusable length of %0d", CHAIN_INDEX[chain],
+                         length[chain]);
+                $fatal(1, "scan-shift failed");
             end
             cycles = length[chain] > cycles ? length[chain] : cycles;
             flops += length[chain];
@@ -79,49 +93,90 @@ module scan_shift_tb;
         cycles += WINDOW;
 
         // a different random pattern into each chain, driven and read at the falling edge, so that the bit read
-        // before rising edge n is the one that went in before edge n - length
+        // before rising edge n is the one that went in before edge n - length. Every described cell is read before
+        // each of the last edges, and cell k must then hold the bit that went in before edge n - 1 - k.
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            wrong_cells[chain] = 0;
+            first_wrong[chain] = -1;
+        end
         for (int cycle = 0; cycle < cycles; cycle++) begin
             @(negedge scan_clk);
+            if (cycle >= cycles - SNAPSHOTS) begin
+                read_cells();
+                for (int chain = 0; chain < CHAINS; chain++) begin
+                    for (int position = 0; position < CHAIN_CELLS[chain] && position < LONGEST; position++) begin
+                        if (cell_value[chain][position]
+                                !== (shifted_in[chain][cycle - 1 - position] ^ cell_inverted[chain][position])) begin
+                            wrong_cells[chain]++;
+                            first_wrong[chain] = first_wrong[chain] < 0 ? position : first_wrong[chain];
+                        end
+                    end
+                end
+            end
             for (int chain = 0; chain < CHAINS; chain++) begin
-                shifted_out[chain][cycle] = scan_out[chain];
+                shifted_out[chain][cycle] = scan_out[CHAIN_OUT_BIT[chain]];
                 state[chain] ^= state[chain] << 13;
                 state[chain] ^= state[chain] >> 17;
                 state[chain] ^= state[chain] << 5;
                 shifted_in[chain][cycle] = state[chain][0];
-                scan_in[chain] = state[chain][0];
+                scan_in[CHAIN_IN_BIT[chain]] = state[chain][0];
             end
         end
 
-        // the last window of bits must match the input exactly one chain length earlier
         failed = 0;
         for (int chain = 0; chain < CHAINS; chain++) begin
-            int measured;
-            measured = -1;
-            for (int delay = 0; delay <= cycles - WINDOW; delay++) begin
-                if (window_matches(chain, delay, cycles)) begin
-                    measured = delay;
-                    break;
+            int wrong_bits;
+
+            // every bit at scan_out, exactly one chain length after it went in
+            wrong_bits = 0;
+            for (int cycle = length[chain]; cycle < cycles; cycle++) begin
+                if (shifted_out[chain][cycle] !== (shifted_in[chain][cycle - length[chain]] ^ CHAIN_INVERTED[chain]))
+                begin
+                    wrong_bits++;
                 end
             end
-            if (measured == length[chain]) begin
-                $display("scan-shift: chain %0d, %0d flops, pattern out after %0d shifts", chain, length[chain],
-                         measured);
-            end else if (measured < 0) begin
-                $display("scan-shift: chain %0d, %0d flops, FAIL: the pattern never reaches scan_out[%0d]", chain,
-                         length[chain], chain);
-                failed++;
-            end else begin
-                $display("scan-shift: chain %0d, %0d flops, FAIL: pattern out after %0d shifts", chain,
-                         length[chain], measured);
-                failed++;
+
+            if (wrong_bits == 0 && wrong_cells[chain] == 0 && CHAIN_CELLS[chain] == length[chain]) begin
+                $display("scan-shift: chain %0d, %0d flops, pattern out after %0d shifts, every cell in order",
+                         CHAIN_INDEX[chain], length[chain], length[chain]);
+                continue;
+            end
+            failed++;
+            if (wrong_bits != 0) begin
+                int measured;
+                measured = -1;
+                for (int delay = 0; delay <= cycles - WINDOW; delay++) begin
+                    if (window_matches(chain, delay, cycles)) begin
+                        measured = delay;
+                        break;
+                    end
+                end
+                if (measured < 0) begin
+                    $display("scan-shift: chain %0d, %0d flops, FAIL: the pattern never reaches scan_out[%0d]",
+                             CHAIN_INDEX[chain], length[chain], CHAIN_OUT_BIT[chain]);
+                end else begin
+                    $display("scan-shift: chain %0d, %0d flops, FAIL: pattern out after %0d shifts",
+                             CHAIN_INDEX[chain], length[chain], measured);
+                end
+            end
+            if (CHAIN_CELLS[chain] != length[chain]) begin
+                $display("scan-shift: chain %0d, FAIL: %0d flops, %0d cells listed", CHAIN_INDEX[chain],
+                         length[chain], CHAIN_CELLS[chain]);
+            end
+            if (wrong_cells[chain] != 0) begin
+                $display("scan-shift: chain %0d, FAIL: %0d cell reads of %0d wrong, the first at cell %0d",
+                         CHAIN_INDEX[chain], wrong_cells[chain], SNAPSHOTS * CHAIN_CELLS[chain],
+                         first_wrong[chain] + 1);
             end
         end
 
         if (failed != 0) begin
-            $display("scan-shift: FAIL, %0d of %0d chains, %0d shifts at 40 ns", failed, CHAINS, cycles);
+            $display("scan-shift: FAIL, %0d of %0d chains, %0d shifts at %0.1f ns", failed, CHAINS, cycles,
+                     SHIFT_PERIOD);
             $fatal(1, "scan-shift failed");
         end
-        $display("scan-shift: PASS, %0d chains, %0d flops, %0d shifts at 40 ns", CHAINS, flops, cycles);
+        $display("scan-shift: PASS, %0d chains, %0d flops, %0d shifts at %0.1f ns", CHAINS, flops, cycles,
+                 SHIFT_PERIOD);
         $finish;
     end
 
