@@ -18,8 +18,8 @@ define expect_failure
 grep -q -E '^$(1): FAIL' $(2) && echo "$(1): failed on the bad input, as it must"
 endef
 
-.PHONY: checks reset-x reset-x-bad scan-shift scan-shift-bad loop-latency loop-latency-bad
-checks: reset-x scan-shift loop-latency
+.PHONY: checks reset-x reset-x-bad loop-latency loop-latency-bad reset-timing reset-timing-bad
+checks: reset-x scan-shift scan-shift-routed loop-latency reset-timing
 
 # four-state reset simulation of the RTL
 CHECK_RTL = $(or $(RTL_FILES),$(wildcard rtl/*.sv))
@@ -45,28 +45,6 @@ reset-x-bad:
 	@! ( $(call reset_x,$(CHECK_DIR)/reset_bad/sim.log,$(addprefix $(BAD_RTL_DIR)/,$(notdir $(CHECK_RTL)))) )
 	@$(call expect_failure,reset-x,$(CHECK_DIR)/reset_bad/sim.log)
 
-# scan shift through every chain of the stitched netlist, each chain's length taken from the stitch
-FLOW_NETLIST ?= $(FLOW_DIR)/detail_place/$(DESIGN_TOP).v
-CHAIN_LENGTHS = $(shell sed -n 's/^stitch: chain \([0-9]*\), \([0-9]*\) flops.*/+length\1=\2/p' \
-    $(FLOW_DIR)/stitch/stitch.log)
-
-define scan_shift
-mkdir -p $(dir $(1)); \
-    $(SIMULATOR) -nospecify $(MODEL_FLAGS) $(MACRO_MODELS) $(2) tests/scan/scan_shift_tb.sv --top scan_shift_tb \
-    $(CHAIN_LENGTHS) > $(1) 2>&1; \
-    $(call verdict,scan-shift,$(1))
-endef
-
-scan-shift: $(FLOW_DIR)/detail_place/detail_place.odb
-	@$(call scan_shift,$(CHECK_DIR)/scan/sim.log,$(FLOW_NETLIST))
-
-# the bad input: chain 5 cut in the middle
-scan-shift-bad: $(FLOW_DIR)/detail_place/detail_place.odb
-	@mkdir -p $(CHECK_DIR)/scan_bad
-	@python3 tests/scan/cut_chain.py $(FLOW_NETLIST) $(CHECK_DIR)/scan_bad/$(DESIGN_TOP).v 5
-	@! ( $(call scan_shift,$(CHECK_DIR)/scan_bad/sim.log,$(CHECK_DIR)/scan_bad/$(DESIGN_TOP).v) )
-	@$(call expect_failure,scan-shift,$(CHECK_DIR)/scan_bad/sim.log)
-
 # register stages of the timing loop in the synthesized netlist, at most 8
 define loop_latency
 mkdir -p $(dir $(1)); \
@@ -83,3 +61,29 @@ loop-latency-bad: $(SYNTH_DIR)/$(DESIGN_TOP).v $(MACRO_LIBS)
 	@python3 tests/loop/extra_stage.py $(SYNTH_DIR)/$(DESIGN_TOP).v $(CHECK_DIR)/loop_bad/$(DESIGN_TOP).v 2
 	@! ( $(call loop_latency,$(CHECK_DIR)/loop_bad/loop.log,$(CHECK_DIR)/loop_bad/$(DESIGN_TOP).v) )
 	@$(call expect_failure,loop-latency,$(CHECK_DIR)/loop_bad/loop.log)
+
+# recovery and removal from rst_ahb_n on the routed design, in func at the three corners; the database is not a
+# prerequisite, so that the check reads the layout as it stands and fails where there is none
+FINAL_STAGE_DIR = $(FLOW_DIR)/final
+
+define reset_timing
+mkdir -p $(dir $(1)); \
+    DATABASE=$(FINAL_STAGE_DIR)/$(DESIGN_TOP).odb SPEF_DIR=$(FINAL_STAGE_DIR) SDC=$(2) REPORT=$(basename $(1)).rpt \
+    $(ROUTER) flow/reset_timing.tcl > $(1) 2>&1; \
+    $(call verdict,reset-timing,$(1))
+endef
+
+reset-timing:
+	@$(call reset_timing,$(CHECK_DIR)/reset_timing/timing.log,constraints/func.sdc)
+
+# the bad input: rst_ahb_n released 19.5 ns after the edge, which leaves no room for recovery
+BAD_SDC_DIR := $(CHECK_DIR)/reset_timing_bad/constraints
+
+reset-timing-bad:
+	@rm -rf $(BAD_SDC_DIR)
+	@mkdir -p $(BAD_SDC_DIR)
+	@cp constraints/*.sdc $(BAD_SDC_DIR)/
+	@sed -i -e '/rst_ahb_n/s/-max 11.000/-max 19.500/' $(BAD_SDC_DIR)/ahb.sdc
+	@! cmp -s constraints/ahb.sdc $(BAD_SDC_DIR)/ahb.sdc
+	@! ( $(call reset_timing,$(CHECK_DIR)/reset_timing_bad/timing.log,$(BAD_SDC_DIR)/func.sdc) )
+	@$(call expect_failure,reset-timing,$(CHECK_DIR)/reset_timing_bad/timing.log)
