@@ -6,7 +6,13 @@ read_sdc constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# the correlator's adder trees and sample history need more tracks per cell than the rest of the logic, so their
+# cells keep more room beside them
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+set wide [get_cells -hierarchical $::env(PLACE_WIDE_CELLS)]
+set_placement_padding -instances $wide -left $::env(PLACE_WIDE_PADDING) -right $::env(PLACE_WIDE_PADDING)
+puts "global place: [llength $wide] cells with a padding of $::env(PLACE_WIDE_PADDING) sites, the rest $::env(PLACE_PADDING)"
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 file mkdir $stage_dir
 write_db $stage_dir/global_place.odb

@@ -24,6 +24,13 @@ hold_scan_enable
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set added [repair_hold hold_route]
 puts "global route: $added hold cells"
+
+# diodes where the long global routes break the ratios, with a margin for what detailed routing changes. They go
+# in within the same session, so that the nets they change are rerouted with the rest around the congestion; a
+# later session starting from the saved routes reroutes them in three passes only, which added 70 to 90 tracks.
+source flow/antenna_model.tcl
+set diodes [repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)]
+puts "global route: [llength $diodes] diodes"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt

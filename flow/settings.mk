@@ -36,8 +36,14 @@ export CTS_INVERTERS := sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky1
 export CTS_SINK_SLEW := 0.2
 
 # placement
-# east-west traffic crosses the middle band between the macro rows, which overflowed at 0.60
+# the placer raises this to the uniform density of the free rows (0.62 with the padding below), so the cells
+# spread evenly over the core less macros, halos and the soft blockages
 export PLACE_DENSITY := 0.55
+# sites kept free beside each cell; the correlator's cells, whose adder trees and sample history set the
+# routing demand in the west of the middle band, keep two
+export PLACE_PADDING := 1
+export PLACE_WIDE_CELLS := u_corr_mf.*
+export PLACE_WIDE_PADDING := 2
 
 # scan
 export SCAN_CHAINS := 8
