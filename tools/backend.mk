@@ -18,25 +18,26 @@ final_timing: $(FINAL_DIR)/slack.rpt
 $(FLOW_DIR)/cts/cts.inputs: $(FLOW_DIR)/detail_place/detail_place.odb flow/cts.tcl flow/clock_nets.tcl $(BACKEND_COMMON)
 $(FLOW_DIR)/cts_repair/cts_repair.inputs: $(FLOW_DIR)/cts/cts.odb flow/cts_repair.tcl flow/scan_clock.tcl flow/hold.tcl \
     flow/scan_enable.tcl flow/slack.tcl flow/clock_nets.tcl $(BACKEND_COMMON)
-$(FLOW_DIR)/global_route/global_route.inputs: $(FLOW_DIR)/cts_repair/cts_repair.odb flow/global_route.tcl flow/hold.tcl \
-    flow/scan_enable.tcl flow/slack.tcl $(BACKEND_COMMON)
-$(FLOW_DIR)/antenna/antenna.inputs: $(FLOW_DIR)/global_route/global_route.odb flow/antenna.tcl $(BACKEND_COMMON)
+$(FLOW_DIR)/global_route/global_route.inputs: $(FLOW_DIR)/cts_repair/cts_repair.odb flow/global_route.tcl flow/antenna_model.tcl \
+    flow/hold.tcl flow/scan_enable.tcl flow/slack.tcl $(BACKEND_COMMON)
+$(FLOW_DIR)/antenna/antenna.inputs: $(FLOW_DIR)/global_route/global_route.odb flow/antenna.tcl flow/antenna_model.tcl $(BACKEND_COMMON)
 $(FLOW_DIR)/detail_route/detail_route.inputs: $(FLOW_DIR)/antenna/antenna.odb flow/detail_route.tcl $(BACKEND_COMMON)
 $(FLOW_DIR)/eco/eco.inputs: $(FLOW_DIR)/detail_route/detail_route.odb flow/eco.tcl flow/hold.tcl flow/scan_enable.tcl \
     flow/slack.tcl $(BACKEND_COMMON)
 $(FLOW_DIR)/fill/fill.inputs: $(FLOW_DIR)/eco/eco.odb flow/fill.tcl $(BACKEND_COMMON)
 
 # each stage restarts when one of its own settings changes
-$(FLOW_DIR)/cts/cts.inputs: STAMP_WORDS = $(CTS_MUX_CELL) $(CTS_TRUNK_CELL) $(CTS_TRUNK_STEP) $(CTS_ROOT_BUFFER) \
+$(FLOW_DIR)/cts/cts.inputs: private STAMP_WORDS = $(CTS_MUX_CELL) $(CTS_TRUNK_CELL) $(CTS_TRUNK_STEP) $(CTS_ROOT_BUFFER) \
     $(CTS_BUFFERS) $(CTS_GATE_FANOUT) $(CTS_MAX_SKEW)
-$(FLOW_DIR)/cts_repair/cts_repair.inputs: STAMP_WORDS = $(CTS_TRUNK_CELL) $(CTS_TRUNK_STEP) $(SCAN_CLOCK_BALANCE) \
+$(FLOW_DIR)/cts_repair/cts_repair.inputs: private STAMP_WORDS = $(CTS_TRUNK_CELL) $(CTS_TRUNK_STEP) $(SCAN_CLOCK_BALANCE) \
     $(SCAN_CLOCK_DELAY_CELL) $(SETUP_MARGIN) $(HOLD_MARGIN)
-$(FLOW_DIR)/global_route/global_route.inputs: STAMP_WORDS = $(ROUTE_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN)
-$(FLOW_DIR)/antenna/antenna.inputs: STAMP_WORDS = $(MACRO_ANTENNA_GATE_AREA) $(ANTENNA_DIODE) $(ANTENNA_MARGIN)
-$(FLOW_DIR)/detail_route/detail_route.inputs: STAMP_WORDS = $(ROUTE_ITERATIONS)
-$(FLOW_DIR)/eco/eco.inputs: STAMP_WORDS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ROUTE_ITERATIONS) $(EXTRACTION_RULES_DIR)
-$(FLOW_DIR)/fill/fill.inputs: STAMP_WORDS = $(FILL_CELLS)
-$(FINAL_DIR)/final.inputs: STAMP_WORDS = $(EXTRACTION_RULES_DIR)
+$(FLOW_DIR)/global_route/global_route.inputs: private STAMP_WORDS = $(ROUTE_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+    $(MACRO_ANTENNA_GATE_AREA) $(ANTENNA_DIODE) $(ANTENNA_MARGIN)
+$(FLOW_DIR)/antenna/antenna.inputs: private STAMP_WORDS = $(MACRO_ANTENNA_GATE_AREA)
+$(FLOW_DIR)/detail_route/detail_route.inputs: private STAMP_WORDS = $(ROUTE_ITERATIONS)
+$(FLOW_DIR)/eco/eco.inputs: private STAMP_WORDS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ROUTE_ITERATIONS) $(EXTRACTION_RULES_DIR)
+$(FLOW_DIR)/fill/fill.inputs: private STAMP_WORDS = $(FILL_CELLS)
+$(FINAL_DIR)/final.inputs: private STAMP_WORDS = $(EXTRACTION_RULES_DIR)
 
 $(foreach stage,$(BACKEND_STAGES),$(FLOW_DIR)/$(stage)/$(stage).odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	@start=$$(date +%s); \
@@ -80,3 +81,23 @@ $(FINAL_DIR)/$(DESIGN_TOP).def: $(foreach macro,$(MACROS),$(FLOW_DIR)/lib/$(macr
 runs/routed.png: $(FINAL_DIR)/$(DESIGN_TOP).def flow/routed_picture.py
 	klayout -zz -r flow/routed_picture.py -rd def_file=$< -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd out=$@ \
 	    -rd width=1000 -rd height=640
+
+# worst paths and logic-free shift-register hops of the final design, one session for each mode and corner
+PATHS_DIR := $(FLOW_DIR)/paths
+PATHS_SDC_DIR := constraints
+PATHS_SCENES := $(foreach mode,func shift,$(addprefix $(mode)_,$(CORNERS)))
+
+.PHONY: worst-paths
+worst-paths: $(PATHS_DIR)/worst_paths.rpt
+
+$(PATHS_DIR)/%_hops.txt: $(FINAL_DIR)/$(DESIGN_TOP).def flow/worst_paths.tcl flow/clock_nets.tcl \
+    $(wildcard $(PATHS_SDC_DIR)/*.sdc)
+	@mkdir -p $(PATHS_DIR)
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(subst $(firstword $(subst _, ,$*))_,,$*) FINAL_DIR=$(FINAL_DIR) \
+	    PATHS_DIR=$(PATHS_DIR) CONSTRAINTS_DIR=$(PATHS_SDC_DIR) \
+	    $(ROUTER) -log $(PATHS_DIR)/$*.log flow/worst_paths.tcl > /dev/null || { rm -f $@; tail -20 $(PATHS_DIR)/$*.log; exit 1; }
+
+$(PATHS_DIR)/worst_paths.rpt: $(foreach scene,$(PATHS_SCENES),$(PATHS_DIR)/$(scene)_hops.txt) flow/worst_paths.py \
+    $(FINAL_DIR)/slack.rpt $(FINAL_DIR)/clocks.rpt
+	python3 flow/worst_paths.py --paths $(PATHS_DIR) --slack $(FINAL_DIR)/slack.rpt --clocks $(FINAL_DIR)/clocks.rpt \
+	    --local-skew $(LOCAL_SKEW_LIMIT) || { rm -f $@; exit 1; }

@@ -3,7 +3,7 @@ ROUTER := laypnr -exit -no_splash -threads $(THREADS)
 
 # synthesis
 $(SYNTH_DIR)/synth.inputs: $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) $(MACRO_LIBS) $(MACRO_LEFS)
-$(SYNTH_DIR)/synth.inputs: STAMP_WORDS = $(DESIGN_TOP) $(RTL_FILES) $(DONT_USE_CELLS)
+$(SYNTH_DIR)/synth.inputs: private STAMP_WORDS = $(DESIGN_TOP) $(RTL_FILES) $(DONT_USE_CELLS)
 
 $(SYNTH_DIR)/$(DESIGN_TOP).v: $(SYNTH_DIR)/synth.inputs
 	rm -rf $(SYNTH_DIR)/stages
