@@ -6,6 +6,10 @@ read_sdc constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# each constant input gets a tie cell of its own beside it, since repair merges tie cells otherwise and a merged
+# constant net ran 1.5 mm across the core with a buffer tree and broke the slew limit at its far end
+repair_tie_fanout -separation $::env(TIE_SEPARATION)
+
 # slew, load and fanout, scan_en's buffer tree among them
 estimate_parasitics -placement
 repair_design

@@ -45,6 +45,9 @@ export PLACE_PADDING := 1
 export PLACE_WIDE_CELLS := u_corr_mf.*
 export PLACE_WIDE_PADDING := 2
 
+# tie cells stand this far from their loads, which keeps repair from merging them
+export TIE_SEPARATION := 1
+
 # scan
 export SCAN_CHAINS := 8
 export LOCKUP_CELL := sky130_fd_sc_hd__dlxtn_1
