@@ -1,4 +1,4 @@
-set corner $::env(CORNER)
+set corner $::env(MODE)_$::env(CORNER)
 set view $::env(VIEW)
 set library $::env(DESIGN_TOP)_$corner
 

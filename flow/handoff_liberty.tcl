@@ -1,3 +1,4 @@
+set mode $::env(MODE)
 set corner $::env(CORNER)
 dict set libraries ss_100C_1v60 [list $::env(SLOW_LIB) max]
 dict set libraries tt_025C_1v80 [list $::env(TYPICAL_LIB) nom]
@@ -16,11 +17,9 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(FINAL_DIR)/$::env(DESIGN_TOP).def
 
-# functional mode without the port driving cells, which the model would otherwise add to every arc
-set ::clock_tree_built 1
+# the mode's hand-off constraints without the port driving cells, which the model would otherwise add to every arc
 read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
 read_spef $::env(FINAL_DIR)/$rc.spef
 
-puts "liberty: $corner, $rc parasitics, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
-write_timing_model -library_name $::env(DESIGN_TOP)_$corner -cell_name $::env(DESIGN_TOP) $::env(OUTPUT)
+puts "liberty: $mode $corner, $rc parasitics, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+write_timing_model -library_name $::env(DESIGN_TOP)_${mode}_$corner -cell_name $::env(DESIGN_TOP) $::env(OUTPUT)
