@@ -90,8 +90,10 @@ plusargs (see tb/), flow runs by their record in runs/.
      - The hold budget rested on local skew that no target bounded (a logic-free hop tolerates about 0.22 ns at ff,
        over about 6,000 shift-register hops).
      - moderate
-     - Shift registers placed together on shared leaves; hold-buffer area estimated at the first clock tree.
-     - the clock report's hold-buffer area at the clock tree and on the final netlist (runs/)
+     - Shift registers placed together on shared leaves; hold-buffer area estimated at the first clock tree. On the
+       final netlist every logic-free hop meets hold at every corner (0.098 ns at ff) and the hold cells on hops are
+       0.05% of the cell area, so the shared leaves were not enforced.
+     - the clock report's hold-buffer area on the final netlist and runs/shift_hops.rst
    * - R13
      - The 46% basis differs from the sign-off figure, which counts macros (the same outline reads 74% there).
      - moderate

@@ -7,15 +7,15 @@ and FEC decoder to the east. This note gives what the chip integrator needs to p
 copies. Word formats, the register map and the behaviour at the ports are in the specification and in the
 Alyssum-SYNC interface document.
 
-All figures below are from the routed run of commit 7fbdee7 (runs/signoff_final.rst).
+All figures below are from the record run of commit ec64240 (runs/signoff_record.rst), which release 1.0 keeps
+unchanged.
 
 Views
 -----
 
-``make handoff`` takes the final routed design and writes the views into ``build/handoff``. Each step fails if the
-view that it writes is missing or empty. ``make handoff-check`` reads every Liberty view back in OpenSTA and
-compares its pins with the ports of the netlist, and ``make handoff-check-bad`` shows that this check fails on a
-view with one pin renamed.
+``make handoff`` takes the final routed design from ``FINAL_DIR`` (``build/flow/final`` by default) and writes the
+views into ``HANDOFF_DIR`` (``build/handoff`` by default). Each step fails if the view that it writes is missing or
+empty. A rebuilt final design gives new views with the same make call.
 
 .. list-table::
    :header-rows: 1
@@ -28,35 +28,170 @@ view with one pin renamed.
    * - ``alyssum_sync.lef``
      - abstract: outline, signal pins with their antenna data, power pins on met4 and met5, and every layer from
        the wells to met5 obstructed over the whole outline
-   * - ``alyssum_sync_ss_100C_1v60.lib``, ``alyssum_sync_tt_025C_1v80.lib``, ``alyssum_sync_ff_n40C_1v95.lib``
-     - timing views of the functional mode, library ``alyssum_sync_<corner>``, cell ``alyssum_sync``
+   * - ``alyssum_sync_lvs.v``
+     - routed netlist for LVS: every cell of the layout, the tap, fill and antenna diode cells included, with the
+       ``VPWR`` and ``VGND`` connections of every cell and macro and the two supplies as ports
    * - ``alyssum_sync.v``
-     - routed netlist, flat, with the tap and fill cells
+     - routed netlist for timing and simulation: the same netlist without the tap, fill, decap and antenna diode
+       cells, and without supply connections
    * - ``alyssum_sync_max.spef``, ``alyssum_sync_nom.spef``, ``alyssum_sync_min.spef``
      - parasitics extracted with the kit's maximum, nominal and minimum rules, used with the ss, tt and ff
        corners in that order
-   * - ``alyssum_sync_func.sdc``, ``alyssum_sync_shift.sdc``
-     - the block's constraints of each mode, with every file that they source written in place
+   * - ``alyssum_sync_<mode>_<corner>.sdc``
+     - plain constraints of the functional (``func``) and scan shift (``shift``) modes, one file for each of the
+       three corners (see Constraints)
+   * - ``alyssum_sync_<mode>_<corner>.lib``
+     - timing views of both modes at the three corners, library ``alyssum_sync_<mode>_<corner>``, cell
+       ``alyssum_sync``
    * - ``report.txt``
      - insertion delay and skew per clock and corner, hold-buffer area, and worst setup and hold slack per mode and
        corner
 
+The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
+
+Both netlists are written by the router from the routed DEF. The SPEF files name the antenna diodes, so a timer
+that reads them with the timing netlist warns once for each diode pin and drops the pin. A diode
+adds less than 1 fF to its net, and the check below shows no difference in slack from it.
+
 Each timing view is written in a session that has only its own corner loaded, with propagated clocks and the
 corner's parasitics. With several corners loaded, every view would take the slow corner's clock-to-output. The
-views are written from the functional constraints without their ``set_driving_cell`` lines, because the model
-would otherwise count the port driver into every arc. The top's own drivers and wires therefore add to the
-views' figures. The SRAMs are timed from their typical view at every corner.
+views are written from the hand-off constraints of their mode and corner without the ``set_driving_cell`` lines,
+because the model would otherwise count the port driver into every arc. The top's own drivers and wires therefore
+add to the views' figures. The SRAMs are timed from their typical view at every corner.
 
-The netlist holds the tap and fill cells, which have no timing view, so a timer reads them as empty black boxes.
-The SDC files source the sign-off command's SDC helper from its installed place, for ``at_mean_arrival`` (see
-Clocks).
+Constraints
+-----------
+
+The hand-off constraints are plain SDC. They hold no ``source``, procedure, loop, variable or expression, every
+delay is a number, and every exception names its ports, pins, cells and clocks in full (``get_ports {a b c}``).
+A timer reads them with the timing netlist, the kit's Liberty of the corner, the SRAM Liberty and the corner's
+SPEF, and needs nothing else. The reasons for the exceptions are given beside them in the project's constraints
+(``constraints/crossings.sdc``, ``resets.sdc``, ``other_mode.sdc`` and ``scan_hops.sdc``).
+
+The port budgets of the block count from the mean clock arrival at its registers (see Clocks). That arrival
+differs by corner, clk_smp by 1.9 ns between ss and ff, so each mode has one file for each corner. Each file is
+written by a timer that loads the routed design with that corner's Liberty and parasitics and reads the project's
+constraints of the mode. The project's constraints give every port delay against the clock pin of the register
+nearest the mean arrival. The timer counts such a delay from that pin's late arrival for a maximum delay and from
+its early arrival for a minimum delay, so the hand-off file gives the external delay plus that arrival for an
+input, and the external delay minus it for an output. ``set_clock_latency`` cannot stand in for this, because the
+clocks are propagated, which makes a network latency void, and a source latency moves the launching and the
+capturing edges alike.
+
+.. list-table:: Register clock arrival folded into the port delays (ns, early and late)
+   :header-rows: 1
+
+   * - corner
+     - clk_smp
+     - clk_fec
+     - clk_ahb
+     - scan_clk (shift mode)
+   * - ss_100C_1v60
+     - 2.874, 3.179
+     - 1.176, 1.302
+     - 0.798, 0.884
+     - 5.352, 5.918
+   * - tt_025C_1v80
+     - 1.589, 1.757
+     - 0.653, 0.723
+     - 0.446, 0.493
+     - 2.905, 3.211
+   * - ff_n40C_1v95
+     - 1.064, 1.177
+     - 0.438, 0.484
+     - 0.302, 0.334
+     - 1.912, 2.114
+
+For example, the sample inputs at ss get ``set_input_delay -max`` 5.0 + 3.179 = 8.179 ns, and ``sym_data`` at
+ss gets ``set_output_delay -max`` 5.4 - 1.302 = 4.098 ns.
+
+Checks
+------
+
+``make handoff-check`` runs three checks:
+
+- every hand-off constraint file is read for plain commands, full names and numbers only;
+- every timing view is read back by OpenSTA and its pins are compared with the ports of the timing netlist;
+- for each mode and corner, a fresh OpenSTA session reads only the timing netlist, the kit's Liberty of the
+  corner, the SRAM Liberty, the corner's SPEF and the hand-off constraints, and reports worst setup and hold
+  slack. These are compared with the block's own figures, computed as the final timing stage computes them, in
+  one session with both modes at the three corners and the project's constraints.
+
+The timing comparison passes when worst setup slack is within 2% of the shortest clock period of the mode and
+worst hold slack within 5 ps. The shortest period is that of clk_fec (11.904 ns, so 0.238 ns) in the functional
+mode and that of scan_clk (40 ns, so 0.8 ns) in the shift mode. A missing figure, a missing reference row or a line
+of the reference that does not parse fails the check.
+
+.. list-table:: Worst slack from the hand-off views against the block's own figures (ns)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, hand-off
+     - setup, block
+     - hold, hand-off
+     - hold, block
+   * - func
+     - ss_100C_1v60
+     - 0.167
+     - 0.146
+     - 0.282
+     - 0.281
+   * - func
+     - tt_025C_1v80
+     - 3.664
+     - 3.654
+     - 0.131
+     - 0.131
+   * - func
+     - ff_n40C_1v95
+     - 4.245
+     - 4.236
+     - 0.069
+     - 0.069
+   * - shift
+     - ss_100C_1v60
+     - 15.200
+     - 15.203
+     - 0.496
+     - 0.496
+   * - shift
+     - tt_025C_1v80
+     - 16.781
+     - 16.783
+     - 0.217
+     - 0.217
+   * - shift
+     - ff_n40C_1v95
+     - 17.408
+     - 17.408
+     - 0.098
+     - 0.098
+
+``make handoff-check-bad`` shows each check failing on a bad input: a constraint file with ``source``, variables,
+patterns and expressions (``tests/handoff/not_plain.sdc``), the ss functional view with the ``sym_ready`` pin
+renamed, and the ss functional constraints with one clk_smp period (12.5 ns) added to the maximum input delay of
+the sample port, which the timing comparison refuses (setup -11.589 ns against 0.146 ns).
+
+Gate-level simulation
+---------------------
+
+``make gate-sim`` runs the twelve runs of the top-level testbench, with the same tests and seeds as on the RTL, on
+the timing netlist in the four-state simulator. The kit's functional cell models are used without timing
+(``FUNCTIONAL``, ``UNIT_DELAY`` empty, specify blocks off), with the testbench's SRAM models. Registers without a
+reset start unknown. The testbench holds ``scan_mode``, ``scan_en`` and ``scan_in`` at 0. The target fails when
+any run fails. ``make gate-sim-bad`` runs the workload test on a copy of the netlist with ``sym_data[0]`` held
+low, which the testbench's symbol check must refuse.
+
+All twelve runs pass on the routed netlist of the final design, in 45 s together (1 to 13 s a run, each with its
+own compilation). The workload run gives 76.19 Mbaud, as on the RTL.
 
 Outline and pins
 ----------------
 
-The outline is 2,267.34 by 1,455.20 um. Signal pins are 0.80 by 0.30 um on met3 on the west and east edges
-(``clk_smp`` is 0.30 by 0.30 um), and on met2 on the north and south edges, 0.14 by 0.49 um and 0.14 by 0.48 um. Positions are the pin
-centres along their edge, from the south-west corner.
+The outline is 2,265.50 by 1,455.20 um (3,296,756 um2, 1.56:1). Signal pins are 0.80 by 0.30 um on met3 on the
+west and east edges (``clk_smp`` is 0.30 by 0.30 um), and on met2 on the north and south edges, 0.14 by 0.49 um and
+0.14 by 0.48 um. Positions are the pin centres along their edge, from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -68,27 +203,27 @@ centres along their edge, from the south-west corner.
    * - ``smp_data[63:0]``
      - west
      - met3
-     - y 469.54 to 570.18
-   * - ``smp_valid``, ``clk_smp``, ``rst_smp_n``
+     - y 469.54 to 555.22
+   * - ``clk_smp``, ``smp_valid``, ``rst_smp_n``
      - west
      - met3
-     - y 681.70, 716.42, 961.86
+     - y 716.42, 742.90, 1,334.50
    * - ``sym_data[31:0]``
      - east
      - met3
-     - y 757.86 to 831.30
+     - y 740.18 to 812.26
    * - ``sym_valid``, ``sym_ready``, ``rst_fec_n``, ``clk_fec``
      - east
      - met3
-     - y 848.98, 850.34, 955.06, 963.22
+     - y 829.94, 831.30, 950.98, 956.42
    * - ``ahb_*``, ``clk_ahb``, ``rst_ahb_n``
      - north
      - met2
-     - x 20.47 to 603.75
+     - x 20.47 to 602.83
    * - ``desc_valid``, ``desc_data[31:0]``, ``desc_ready``
      - north
      - met2
-     - x 505.31 to 594.55
+     - x 495.19 to 591.79
    * - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
      - met2
@@ -137,7 +272,9 @@ the top's grid joins the block only on these pin shapes. The straps end about 30
 top's met5 straps must be laid onto the block's own, at the same pitch and offset, to reach them.
 
 The specification's static IR-drop limit of 2% per rail is shared between the block and the top, since their
-drops add. The block's share is measured with each SRAM at 4 mW.
+drops add. The block's own drop, with each SRAM at 4 mW and the workload's activity, fed at its met5 pin shapes, is
+0.04% (0.73 mV of 1.8 V) on each rail. The top may therefore add up to 1.96% (35.3 mV) per rail, measured at the
+block's met5 pins, with each copy's SRAMs counted at 4 mW in its own analysis.
 
 Clocks
 ------
@@ -185,17 +322,17 @@ measured from the clock pin with a ``sky130_fd_sc_hd__buf_4`` driving it, on the
      - clk_fec insertion, skew (ns)
      - clk_ahb insertion, skew (ns)
    * - ss_100C_1v60
-     - 3.346, 0.445
-     - 1.239, 0.108
-     - 0.879, 0.086
+     - 3.028, 0.372
+     - 1.238, 0.125
+     - 0.840, 0.098
    * - tt_025C_1v80
-     - 1.852, 0.229
-     - 0.692, 0.064
-     - 0.483, 0.055
+     - 1.673, 0.192
+     - 0.687, 0.069
+     - 0.469, 0.055
    * - ff_n40C_1v95
-     - 1.242, 0.146
-     - 0.467, 0.050
-     - 0.324, 0.042
+     - 1.120, 0.125
+     - 0.460, 0.050
+     - 0.317, 0.041
 
 The timing views carry the latency of the minimum and maximum clock tree path of each clock pin, measured from the
 pin without a driver.
@@ -212,22 +349,28 @@ constraints (``build/handoff/report.txt`` repeats it from the final reports):
      - shift setup (ns)
      - shift hold (ns)
    * - ss_100C_1v60
-     - 0.346
-     - 0.219
-     - 15.241
-     - 0.412
+     - 0.146
+     - 0.281
+     - 15.203
+     - 0.496
    * - tt_025C_1v80
-     - 3.816
-     - 0.096
-     - 17.089
-     - 0.199
+     - 3.654
+     - 0.131
+     - 16.783
+     - 0.217
    * - ff_n40C_1v95
-     - 4.313
-     - 0.049
-     - 17.751
-     - 0.094
+     - 4.236
+     - 0.069
+     - 17.408
+     - 0.098
 
-Hold repair added 588 cells of 3,321.9 um2, 0.40% of the 840,850 um2 of standard cells in the final netlist.
+The sign-off command's own figures on the same design, from its port budgets at the mean clock arrival, are
+setup 0.307 / 3.638 / 4.232 ns and hold 0.258 / 0.119 / 0.063 ns in the functional mode, and setup 15.260 /
+16.728 / 17.378 ns and hold 0.479 / 0.212 / 0.093 ns in the shift mode (ss / tt / ff). The worst functional setup
+path lies inside the correlator, and the thinnest hold margin at ff is the removal of the AHB bus side's reset
+(runs/worst_paths.rst).
+
+Hold repair added 313 cells of 1,889.3 um2, 0.23% of the 835,804 um2 of standard cells in the final netlist.
 
 Port budgets. The neighbours launch and capture at the ports with matched latency. The block's input and output
 delays are therefore counted from the mean clock arrival at its registers, not from the edge at the clock pin
@@ -298,51 +441,174 @@ after the release is taken, and its recovery and removal at those registers are 
        for at least two ``clk_ahb`` cycles (40 ns at 50 MHz)
 
 What a reset of one domain alone does at the ports is given in the interface document, section Resets. The
-timing views model ``rst_smp_n`` and ``rst_fec_n`` with a setup arc to their clocks, from the block's one-period
-bound on the reset path, without a hold check. ``rst_ahb_n`` has recovery and removal arcs to ``clk_ahb``.
+timing views give each reset pin setup and hold arcs to its clock. For ``rst_smp_n`` and ``rst_fec_n`` they come
+from the block's one-period bound on the reset path, whose hold is not checked in the block; for ``rst_ahb_n`` they
+come from its recovery and removal checks against ``clk_ahb``.
 
 Scan
 ----
 
-Scan is full scan with muxed scan flip-flops in eight chains. In the scan shift mode ``scan_mode`` and ``scan_en``
-are 1 and ``scan_clk`` (25 MHz) drives all three trees through their clock muxes. In the functional mode both must
-be held at 0; the functional constraints and the timing views assume it.
+Scan is full scan with muxed scan flip-flops (the kit's ``sdfxtp``, ``sdfrtp`` and ``sdfstp`` cells) in eight
+chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` and starts and ends on clk_smp registers. The chains are
+stitched by location after the first global placement, and no later stage reorders them. Figures in this section
+are from the record run of commit ec64240.
+
+Shift
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - during shift
+     - effect
+   * - ``scan_mode``
+     - 1
+     - each clock mux (``u_clk_smp_mux``, ``u_clk_fec_mux``, ``u_clk_ahb_mux``) selects ``scan_clk``, and the
+       reset pins reach the registers without their synchronizers
+   * - ``scan_en``
+     - 1
+     - every scan flip-flop takes its scan input, and every clock gate is open
+   * - ``scan_clk``
+     - 40 ns period (25 MHz)
+     - drives the clk_smp, clk_fec and clk_ahb trees
+   * - ``rst_smp_n``, ``rst_fec_n``, ``rst_ahb_n``
+     - 1
+     - a low level clears the registers that have a reset
+   * - ``clk_smp``, ``clk_fec``, ``clk_ahb``
+     - any
+     - not selected
+
+The chains shift on the rising edge of ``scan_clk``. The bit driven into ``scan_in[n]`` before a rising edge appears
+at ``scan_out[n]`` exactly the chain's length of rising edges later, and no chain inverts. The port budgets of
+``scan_in`` and ``scan_out`` are in the table under Clocks. In the functional mode ``scan_mode`` and ``scan_en``
+must be held at 0, which the functional constraints and the timing views assume. The shift mode has its
+own constraints and timing views (``alyssum_sync_shift_<corner>``), so that the top can time its scan stitching.
+
+Chains
+~~~~~~
+
+The block has 11,462 scan flip-flops. The chains are balanced to within one flip-flop, so a full load takes 1,433
+shifts (57.3 us at 25 MHz). Flip-flops are counted from ``scan_in``.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
-     - scan flip-flops
-     - domains
+     - length
+     - domains in chain order (flip-flops)
+     - lockup latches
    * - 0
      - 1,432
      - clk_smp
+     -
    * - 1
      - 1,433
-     - clk_smp 1,417, clk_ahb 16
+     - clk_smp 1 to 668, clk_ahb 669 to 765, clk_smp 766 to 1,433
+     - ``scan_lockup_1_0`` after 668, ``scan_lockup_1_1`` after 765
    * - 2
      - 1,433
-     - clk_smp 1,361, clk_ahb 72
+     - clk_smp
+     -
    * - 3
      - 1,433
-     - clk_smp 1,424, clk_ahb 9
+     - clk_smp
+     -
    * - 4
      - 1,432
      - clk_smp
+     -
    * - 5
      - 1,433
-     - clk_smp 1,399, clk_fec 34
+     - clk_smp
+     -
    * - 6
      - 1,433
      - clk_smp
+     -
    * - 7
      - 1,433
-     - clk_smp 1,127, clk_fec 306
+     - clk_smp 1 to 546, clk_fec 547 to 886, clk_smp 887 to 1,433
+     - ``scan_lockup_7_2`` after 546, ``scan_lockup_7_3`` after 886
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, starting and ending on clk_smp registers. Each of the ten hops
-between domains passes a negative-level lockup latch (``scan_lockup_*``) clocked by the launching domain. The
-views hold only the functional mode, so the shift mode is timed flat on the netlist and parasitics with
-``alyssum_sync_shift.sdc``.
+Each of the four hops between domains passes a negative-level lockup latch (``sky130_fd_sc_hd__dlxtn_1``) clocked
+by the launching domain. It holds the bit through the high half of the cycle and adds no shift, so the lengths
+count flip-flops only.
+
+Chain description
+~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the description of the chains for test generation, ``alyssum_sync_scan.json``, and a summary
+for the reader, ``alyssum_sync_scan.txt``, into ``build/handoff``. Both are traced in the final routed database, from
+each ``scan_in`` port through the scan inputs of the flip-flops, the lockup latches and any buffers to the
+``scan_out`` port. A flip-flop's domain is the functional clock that its clock mux passes to it. The step fails
+when a chain cannot be traced from end to end, when a scan flip-flop is on no chain, or when a length differs from
+the stitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - content
+   * - ``shift``
+     - ``scan_mode`` and ``scan_en`` values, the shift clock port and its period in ns
+   * - ``chains[].index``, ``scan_in``, ``scan_out``
+     - chain number and its two ports
+   * - ``chains[].length``
+     - scan flip-flops on the chain
+   * - ``chains[].cells``
+     - the flip-flops in shift order from ``scan_in``, each with its instance name as in ``alyssum_sync.v`` and its
+       clock domain
+   * - ``chains[].lockups``
+     - each lockup latch with its name, the flip-flop after which it stands (``after``) and its clock domain
+   * - ``chains[].domains``
+     - flip-flops per clock domain
+   * - ``chains[].inversion``, ``inverting_stages_after``
+     - whether ``scan_out`` is the complement of the bit shifted in, and where inverting cells stand
+   * - ``chains[].buffers``
+     - buffer stages on the scan path, most of them hold buffers
+
+Verification
+~~~~~~~~~~~~
+
+``make scan-shift-routed`` simulates the routed netlist along the chains of the description that is handed off. The
+netlist contains the tap, fill and antenna diode cells, which the kit's functional models leave empty. A random
+pattern is shifted into every chain at 25 MHz with the pin values above, and every bit at ``scan_out`` must match
+the bit driven exactly one chain length earlier. Before each of the last 16 shifts every described flip-flop is also
+read, and it must hold the bit that its position in the description gives. ``make scan-shift`` does the same on the
+placed netlist with a description of the placed database, whose chains list the same flip-flops in the same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - input
+     - result
+   * - ``make scan-shift-routed``
+     - routed netlist and the handed-off description
+     - PASS, 8 chains, 11,462 flip-flops, 1,945 shifts at 40 ns, every flip-flop in the described order
+   * - ``make scan-shift``
+     - placed netlist and its description
+     - PASS, the same figures
+   * - ``make scan-shift-routed-bad``
+     - database copy with chain 5 cut at its 717th flip-flop
+     - the description fails: 716 flip-flops traced, 717 on no chain
+   * -
+     - stitch lengths with chain 3 one flip-flop longer
+     - the description fails: 1,433 flip-flops traced, 1,434 stitched
+   * -
+     - netlist copy with chain 5 cut at its 717th flip-flop
+     - the shift fails: the pattern never reaches ``scan_out[5]``
+   * -
+     - description with chain 3 one flip-flop longer
+     - the shift fails: pattern out after 1,433 shifts
+   * -
+     - description with two flip-flops of chain 2 swapped
+     - the shift fails: 16 of the 32 reads of the two flip-flops wrong
+
+The simulation has no timing annotation and gives the flip-flops a unit delay, so it proves the connection, the
+order and the pin values of the shift, not its timing, which the sign-off checks in the shift mode. The capture
+cycle (``scan_en`` at 0 with ``scan_mode`` at 1) was not simulated, and no test patterns were generated.
 
 Two copies on the hub chip
 --------------------------
@@ -362,7 +628,12 @@ Known limits
 - The views leave out path exceptions given with ``-to`` or ``-through``. In the functional constraints these are
   the crossing bounds into registers inside the block and the bound on ``scan_out``, so the model can only be
   tighter than the block.
-- The thinnest hold of the block with the ``buf_4`` driver of its own constraints is 0.049 ns, at ff in the
-  functional mode. Without a driver at the pins, as in the views, it is smaller; the top's own drivers and wires
-  add to it.
+- The thinnest hold of the block with the ``buf_4`` driver of its own constraints is at ff in the functional mode:
+  0.063 ns of removal from the AHB reset synchronizer to the bus side, and 0.082 ns of hold from ``ahb_hwdata``
+  (sign-off's figures). Without a driver at the pins, as
+  in the views, it is smaller; the top's own drivers and wires add to it.
+- Global routing of the block ended with 173 tracks of overflow, which its detailed routing cleared; the routed
+  block has no router violation (runs/global_route.rst).
+- The clk_smp insertion delay at ss (3.028 ns) rests on the tree builder's choice of levels; a rebuilt tree may
+  read about 0.24 ns more or less (runs/clock_latency.rst).
 - The met5 and met4 power straps end about 30 um inside the outline (see Power).

@@ -53,6 +53,7 @@ label_layer = layout.layer(101, 0)
 die_layer = layout.layer(102, 0)
 
 orients_swapped = {"E", "W", "FE", "FW"}
+centres = {}
 units = 1000
 in_components = False
 for line in open(def_file):
@@ -87,7 +88,19 @@ for line in open(def_file):
         label.valign = pya.VAlign.VAlignCenter
         top.shapes(label_layer).insert(label)
     else:
-        top.shapes(layers[unit_of(name)]).insert(box)
+        unit = unit_of(name)
+        top.shapes(layers[unit]).insert(box)
+        count, sum_x, sum_y = centres.get(unit, (0, 0, 0))
+        centres[unit] = (count + 1, sum_x + box.center().x, sum_y + box.center().y)
+
+# each unit named at the centre of its cells, unless congestion is drawn
+if not congestion:
+    for unit, (count, sum_x, sum_y) in centres.items():
+        if unit < len(UNITS) and count > 200:
+            label = pya.Text(UNITS[unit][0], pya.Trans(pya.Point(sum_x // count, sum_y // count)))
+            label.halign = pya.HAlign.HAlignCenter
+            label.valign = pya.VAlign.VAlignCenter
+            top.shapes(label_layer).insert(label)
 
 # overflowing gcell edges of a congestion report, by how many tracks they lack
 levels = ((1, 0xf4d03f), (2, 0xe67e22), (4, 0xc0392b))

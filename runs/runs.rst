@@ -60,3 +60,35 @@ Runs
      - none after detailed route
      - 0
      - 840,850; SIGNOFF PASS
+   * - `global_route <global_route.rst>`_
+     - global route in fourteen trials, antenna repair, then routed
+     - 0.146 flow's report, func ss (trials 0.176 to 0.444 at global route)
+     - 0.00
+     - worst 0.069 (func ff)
+     - 324 / 475 tracks before, 179 / 173 after (at global route / after antenna repair)
+     - 0
+     - 835,804; overflow not removed
+   * - `reset_ahb <reset_ahb.rst>`_
+     - routed, recovery and removal of rst_ahb_n
+     - as signoff_record
+     - 0.00
+     - removal 0.318 / 0.233 / 0.162 (ss / tt / ff), from -0.517 / -0.263 / -0.170
+     - as signoff_record
+     - 0
+     - as signoff_record
+   * - `clock_latency <clock_latency.rst>`_
+     - clock tree trials, then routed
+     - as signoff_record
+     - 0.00
+     - as signoff_record
+     - as signoff_record
+     - 0
+     - clk_smp 3.028 ns at ss (from 3.346), skew 0.372; hold cells 0.23%
+   * - `signoff_record <signoff_record.rst>`_
+     - whole sign-off of ec64240 from a fresh clone, with --record
+     - func ss 0.307, tt 3.638, ff 4.232; shift ss 15.260
+     - 0.00
+     - worst 0.063 (func ff)
+     - 179 at global route, 173 after antenna repair, none after detailed route
+     - 0
+     - 835,804; SIGNOFF PASS

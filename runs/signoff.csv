@@ -1,15 +1,15 @@
 name,figure,value
 alyssum_sync,bench_burst_mbaud,76.19
-alyssum_sync,cell_area_um2,840850
+alyssum_sync,cell_area_um2,835804
 alyssum_sync,core_area_um2,3.06447e+06
 alyssum_sync,die_area_um2,3.29676e+06
-alyssum_sync,excepted_endpoints,2706
+alyssum_sync,excepted_endpoints,2704
 alyssum_sync,exceptions,20
-alyssum_sync,hold_slack_ns,0.045999
-alyssum_sync,max_delays_ns,84.404
+alyssum_sync,hold_slack_ns,0.062868
+alyssum_sync,max_delays_ns,64.404
 alyssum_sync,period_ns,12.5
-alyssum_sync,power_mw,92.8645
-alyssum_sync,setup_slack_ns,0.426157
+alyssum_sync,power_mw,91.3827
+alyssum_sync,setup_slack_ns,0.306837
 alyssum_sync,synth_cells,58529
-alyssum_sync,timed_endpoints,49236
-alyssum_sync,wire_length_um,3.64017e+06
+alyssum_sync,timed_endpoints,49242
+alyssum_sync,wire_length_um,3.67179e+06
