@@ -7,8 +7,8 @@ and FEC decoder to the east. This note gives what the chip integrator needs to p
 copies. Word formats, the register map and the behaviour at the ports are in the specification and in the
 Alyssum-SYNC interface document.
 
-All figures below are from the record run of commit ec64240 (runs/signoff_record.rst), which release 1.0 keeps
-unchanged.
+All figures below are from the record run of commit ec64240 (runs/signoff_record.rst), which release 1.0 (commit
+881c206, runs/release.rst) keeps unchanged.
 
 Views
 -----

@@ -92,3 +92,11 @@ Runs
      - 179 at global route, 173 after antenna repair, none after detailed route
      - 0
      - 835,804; SIGNOFF PASS
+   * - `release <release.rst>`_
+     - whole sign-off of 881c206 from a fresh clone, with --release
+     - func ss 0.307, tt 3.638, ff 4.232; shift ss 15.260
+     - 0.00
+     - worst 0.063 (func ff)
+     - 179 at global route, 173 after antenna repair, none after detailed route
+     - 0
+     - 835,804; SIGNOFF PASS, release 1.0

@@ -1,0 +1,47 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 881c206. A fresh clone of it with an empty build folder ran ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` in 41 minutes: synthesis, the layout to GDS, the whole sign-off with the release bars,
+and the project's own checks. Nothing stands in ``signoff/pending``.
+
+::
+
+    PASS  slack        45 of 45 items passed
+    PASS  lvs          11 of 11 items passed, 987 s
+    PASS  drc          3 of 3 items passed, 1554 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS alyssum_sync: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The report marks the run as a release run with no check left out. The record check compared the main figures with
+runs/signoff.csv, which the record run of ec64240 wrote (runs/signoff_record.rst); the layout stages of 881c206
+are those of ec64240, and every figure came out the same: setup 0.307 ns and hold 0.063 ns at worst, die
+3,296,756 um2, standard cells 835,804 um2, IR drop 0.04%, power 91.4 mW at the workload.
+
+The project's own checks after it:
+
+::
+
+    ss_100C_1v60  clk_smp   11037     3.028     2.859     3.231     0.372 pass
+    ss_100C_1v60  clk_fec     343     1.238     1.135     1.260     0.125 pass
+    ss_100C_1v60  clk_ahb      98     0.840     0.753     0.851     0.098 pass
+    ss_100C_1v60  hold buffers 313 cells, 1889.3 um2 of 835804.1 um2 standard cells, 0.23% pass
+    reset-x: PASS, 4825 output samples known, 400 clk_smp cycles after the last release
+    scan chains: PASS, 8 chains, 11462 flops, 4 lockup latches, lengths 1432 1433 1433 1433 1432 1433 1433 1433
+    scan-shift: PASS, 8 chains, 11462 flops, 1945 shifts at 40.0 ns
+    loop-latency: PASS, 7 register stages from resampler output to lane offset (limit 8)
+    reset-timing: PASS recovery and removal from rst_ahb_n met in func at ss, tt and ff
+    flow check: PASS, every endpoint constrained in its mode
+    floorplan check: passed
+
+The hand-off views, their checks, the bench on the routed netlist and the worst-path report were made on the record
+run's build, whose design is the same: ``make handoff``, ``make handoff-check`` (six scenes within 0.021 ns of
+setup and 1 ps of hold), ``make handoff-check-bad`` (all three checks failed as they must), ``make gate-sim`` (12
+runs pass, 76.19 Mbaud), ``make gate-sim-bad`` (fails as it must), ``make scan-shift-routed-bad`` (five broken
+inputs fail) and ``make worst-paths``. ``make ci`` on a fresh clone of 881c206 with an empty HOME ended
+``13 passed, 0 failed`` in 6 minutes.
+
+Open at the release, as the README lists: 173 tracks of global-route overflow before detailed routing
+(runs/global_route.rst), three surviving mutants that no port can show (runs/mutants.rst), and the SRAM figures
+that rest on typical-only views.
