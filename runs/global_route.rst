@@ -105,6 +105,11 @@ Trials
      - 173 (antenna repair included)
      - 173
      - 0.146 routed, 0.069 routed
+   * - ec64240, with 20 um alleys free of logic beside the PN table's west edge and replay hi's east edge
+     - 393
+     - 336 (antenna repair included)
+     - 336
+     - not judged
    * - 2a3670f, with the PN table turned by 180 degrees
      - 417
      - 383 (antenna repair included)
@@ -114,7 +119,8 @@ Trials
 The boxes of lower density moved the overflow down the band instead of removing it. Moving the PN table to the
 corner moved the peak to the drift table's corner, where the peak detector's delay line then filled the north
 region. Turning the PN table by 180 degrees put its read-port address pins on the edge that faces the north-west
-region, and the overflow there rose. Three free sites beside each correlator cell left too little room for the
+region, and the overflow there rose. Alleys free of logic beside the two macro edges where the overflow runs moved
+the logic they displaced into the band, and the overflow rose too. Three free sites beside each correlator cell left too little room for the
 rest: the uniform density rose from 0.62 to 0.66.
 
 Change
@@ -167,5 +173,6 @@ The plan's rule is not met: 173 tracks of overflow remain on 158 gcell edges, mo
 table's west edge, in the correlator's part of the band and at the mouths of the replay macros. Detailed routing clears them in its
 first passes. The die cannot grow for them under the outline goal. The attempts above that aimed at the cause
 (lower density at the three places, the north region opened on both sides, the PN table's pins turned away from the
-region, more room beside the correlator's cells) each moved or reduced the overflow without removing it. The
+region, alleys beside the macro edges, more room beside the correlator's cells) each moved or reduced the overflow
+without removing it. The
 layer adjustments were not lowered, because that removes the reported overflow without adding room.
