@@ -105,6 +105,11 @@ Trials
      - 173 (antenna repair included)
      - 173
      - 0.146 routed, 0.069 routed
+   * - ec64240, global route without timing weights (``-critical_nets_percentage 0``)
+     - 159
+     - 135 (antenna repair included)
+     - 135
+     - not judged
    * - ec64240, with 20 um alleys free of logic beside the PN table's west edge and replay hi's east edge
      - 393
      - 336 (antenna repair included)

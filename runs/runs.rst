@@ -61,7 +61,7 @@ Runs
      - 0
      - 840,850; SIGNOFF PASS
    * - `global_route <global_route.rst>`_
-     - global route and antenna repair in fifteen runs, then routed
+     - global route and antenna repair in sixteen runs, then routed
      - 0.146 flow's report, func ss (trials 0.176 to 0.444 at global route)
      - 0.00
      - worst 0.069 (func ff)
