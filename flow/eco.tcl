@@ -30,14 +30,28 @@ check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $stage_dir/violations.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
-# a second round for the slew and load of the rerouted nets, on their extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES_DIR)/rules.openrcx.sky130A.max.calibre
-global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-detailed_route -output_drc $stage_dir/violations_second.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+# further rounds for the slew and load of the rerouted nets, on their extracted wires, until none is left: a net
+# rerouted through a crowded corner once came out 1.2 mm long for 0.2 mm between its pins, at 1.10 ns of slew
+set round 2
+while {1} {
+    extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+    set slews [sta::max_slew_violation_count]
+    set loads [sta::max_capacitance_violation_count]
+    puts "eco: before round $round, $slews slew and $loads load violations on the extracted wires"
+    if {$slews + $loads == 0} {
+        break
+    }
+    if {$round > $::env(ECO_ROUNDS)} {
+        error "eco: slew or load violations remain after [expr {$round - 1}] rounds"
+    }
+    global_route -start_incremental
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/violations_$round.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    incr round
+}
 set remaining [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "eco: $remaining antenna violations"
 

@@ -6,7 +6,13 @@ set reach 20
 set west_low [expr {[[[$block findInst $replay_lo] getBBox] yMax] / double($micron) + $reach}]
 set east_low [expr {[[[$block findInst $fifo_lo] getBBox] yMax] / double($micron) + $reach}]
 set east_high [expr {[[[$block findInst $fifo_hi] getBBox] yMin] / double($micron) - $reach}]
-set north_high [expr {[[[$block findInst $pn_table] getBBox] xMin] / double($micron) - $reach}]
+# the AHB and descriptor pins stand over the channel between the drift table and FIFO hi, whose south mouth opens
+# on the AHB register side and the scheduler; over the north-west region their nets crossed the correlator and
+# turned east at the PN table's corner with it
+set north_centre [expr {([[[$block findInst $drift_table] getBBox] xMax] + [[[$block findInst $fifo_hi] getBBox] xMin]) \
+    / 2.0 / $micron}]
+set north_low [expr {$north_centre - $::env(NORTH_PIN_SPAN) / 2.0}]
+set north_high [expr {$north_centre + $::env(NORTH_PIN_SPAN) / 2.0}]
 set south_low [expr {[[[$block findInst $replay_hi] getBBox] xMax] / double($micron) + $reach}]
 set south_high [expr {[[[$block findInst $fifo_lo] getBBox] xMin] / double($micron) - $reach}]
 
@@ -33,6 +39,6 @@ set west [lsearch -all -inline -not -exact $west clk_smp]
 
 set_io_pin_constraint -pin_names $west -region left:[format %.2f $west_low]-[format %.2f [expr {$die_height - $reach}]]
 set_io_pin_constraint -pin_names $east -region right:[format %.2f $east_low]-[format %.2f $east_high]
-set_io_pin_constraint -pin_names $north -region top:[format %.2f $reach]-[format %.2f $north_high]
+set_io_pin_constraint -pin_names $north -region top:[format %.2f $north_low]-[format %.2f $north_high]
 set_io_pin_constraint -pin_names $south -region bottom:[format %.2f $south_low]-[format %.2f $south_high]
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)

@@ -17,7 +17,9 @@ add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 # halves them; the static drop had been 0.04% against the 2% limit.
 add_pdn_stripe -grid core -layer met4 -width 1.60 -pitch 54.28 -offset 27.14
 add_pdn_stripe -grid core -layer met5 -width 1.60 -pitch 27.20 -offset 13.60
-add_pdn_connect -grid core -layers {met1 met4}
+# the met2 and met3 metal of each stack sits on a routing track: centred between two met3 tracks, as the rails put
+# it, it took both
+add_pdn_connect -grid core -layers {met1 met4} -ongrid {met2 met3}
 add_pdn_connect -grid core -layers {met4 met5}
 
 # macros: the core's met5 straps run on across each SRAM, which has no met5 of its own, and land on its met4 ring

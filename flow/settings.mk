@@ -22,6 +22,8 @@ export MACRO_NORTH_BAND := 41.4
 export PLACE_SITE := unithd
 export TAP_CELL := sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE := 14
+# stretch of the north edge for the AHB and descriptor pins, centred on the channel between drift table and FIFO hi
+export NORTH_PIN_SPAN := 300
 export PIN_LAYER_HORIZONTAL := met3
 export PIN_LAYER_VERTICAL := met2
 
