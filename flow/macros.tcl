@@ -52,6 +52,54 @@ foreach {name x y orientation} $placements {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# the corners of the macro edges that face the band keep a square free of cells: the overflow that was left after the
+# other changes lay in the gcells at these corners, where the wires turn round the macros
+set corner [expr {round($::env(MACRO_CORNER_KEEPOUT) * $micron)}]
+proc corner_keepout {block box corner xside yside} {
+    set x [expr {$xside eq "left" ? [$box xMin] : [$box xMax]}]
+    set y [expr {$yside eq "lower" ? [$box yMin] : [$box yMax]}]
+    set x0 [expr {$xside eq "left" ? $x - $corner : $x}]
+    set x1 [expr {$xside eq "left" ? $x : $x + $corner}]
+    set y0 [expr {$yside eq "lower" ? $y - $corner : $y}]
+    set y1 [expr {$yside eq "lower" ? $y : $y + $corner}]
+    cut_rows_in $block $x0 $y0 $x1 $y1
+}
+# rows are cut out of the square, so that it holds no cell and needs no tap
+proc cut_rows_in {block x0 y0 x1 y1} {
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+        set site [$row getSite]
+        set spacing [$row getSpacing]
+        lassign [$row getOrigin] ox oy
+        set count [$row getSiteCount]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set left [expr {max(0, min($count, int(floor(double($x0 - $ox) / $spacing))))}]
+        set right_start [expr {max(0, min($count, int(ceil(double($x1 - $ox) / $spacing))))}]
+        odb::dbRow_destroy $row
+        if {$left > 0} {
+            odb::dbRow_create $block ${name}_w $site $ox $oy $orient HORIZONTAL $left $spacing
+        }
+        if {$right_start < $count} {
+            odb::dbRow_create $block ${name}_e $site [expr {$ox + $right_start * $spacing}] $oy $orient HORIZONTAL \
+                [expr {$count - $right_start}] $spacing
+        }
+    }
+}
+foreach name [list $pn_table $drift_table $fifo_hi] {
+    set box [[$block findInst $name] getBBox]
+    foreach xside {left right} {
+        corner_keepout $block $box $corner $xside lower
+    }
+}
+foreach name [list $replay_lo $replay_hi $fifo_lo] {
+    set box [[$block findInst $name] getBBox]
+    foreach xside {left right} {
+        corner_keepout $block $box $corner $xside upper
+    }
+}
+
 # channels between facing macros take buffers only
 proc channel {block first second micron} {
     set one [[$block findInst $first] getBBox]

@@ -11,11 +11,12 @@ set_voltage_domain -power VPWR -ground VGND
 # core: rails on met1, straps on met4 up and met5 across
 define_pdn_grid -name core -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-# Each met4 strap takes a stack of vias down to the met1 rails at every rail of its net, and their met2 and met3
-# pads cut the routing capacity of the gcell column that it crosses: at a strap every 13.6 um, 64% of the columns
-# held one and most of the global-route overflow lay in them. A pitch of 54.28 um per net (a strap every 27.1 um)
-# halves them; the static drop had been 0.04% against the 2% limit.
-add_pdn_stripe -grid core -layer met4 -width 1.60 -pitch 54.28 -offset 27.14
+# Each met4 strap takes a stack of vias down to the met1 rails at every rail of its net, and the gcell column that
+# it crosses keeps less routing capacity: with a strap every 13.6 um most of the global-route overflow lay in such
+# columns. The straps stand 55.2 um apart (8 gcells, 110.4 um per net), centred on gcell edges, and the nearest to
+# the PN table's south-west corner, where the band's wires turn, is 2.7 gcells from it. The static drop had been
+# 0.04% against the 2% limit.
+add_pdn_stripe -grid core -layer met4 -width 1.60 -pitch 110.40 -offset 59.34
 add_pdn_stripe -grid core -layer met5 -width 1.60 -pitch 27.20 -offset 13.60
 # the met2 and met3 metal of each stack sits on a routing track: centred between two met3 tracks, as the rails put
 # it, it took both

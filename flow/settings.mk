@@ -16,6 +16,8 @@ export MACRO_SPACING := 60
 export MACRO_TOP_GRID := 6.9
 export MACRO_TOP_OFFSET := 0.8
 export MACRO_HALO := 10
+# square kept free of cells at each band-side corner of a macro, halo included
+export MACRO_CORNER_KEEPOUT := 30
 # rows above the north macros, a multiple of the 6.9 um grid: the tables' read data of port 0 leaves their top edge
 # and needs a buffer within about 150 um of wire
 export MACRO_NORTH_BAND := 41.4
@@ -23,7 +25,7 @@ export PLACE_SITE := unithd
 export TAP_CELL := sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE := 14
 # stretch of the north edge for the AHB and descriptor pins, centred on the channel between drift table and FIFO hi
-export NORTH_PIN_SPAN := 300
+export NORTH_PIN_SPAN := 160
 export PIN_LAYER_HORIZONTAL := met3
 export PIN_LAYER_VERTICAL := met2
 
