@@ -39,6 +39,8 @@ export ECO_SLEW_MARGIN := 20
 export ECO_CAP_MARGIN := 10
 # rounds of slew and load repair on the extracted wires after the first, each with its own detailed route
 export ECO_ROUNDS := 4
+# buffer for logic that a repair left on a port's net
+export PORT_BUFFER_CELL := sky130_fd_sc_hd__buf_2
 
 # fill and extraction
 export FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8

@@ -16,6 +16,38 @@ report_scenes $stage_dir/slack_before.rpt
 # paths, then hold, and the touched nets routed again; hold is repaired here without margin, since the one set of
 # maximum RC makes the fast corner look slower than it is
 global_route -start_incremental
+
+# A port's buffer can be taken out by a repair upstream, which then leaves logic on the port's net: rst_fec_n once
+# reached a synchronizer's reset pin directly beside a slew buffer. Such loads go behind a buffer of their own, and
+# every port net is then left as it is by the repairs below.
+set port_loads 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+    set buffered 0
+    set logic {}
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {__diode_} $master]} {
+            continue
+        } elseif {[regexp {__(buf|clkbuf|bufbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*|inv|clkinv)_\d+$} $master]} {
+            set buffered 1
+        } else {
+            lappend logic "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {$buffered && [llength $logic]} {
+        insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -load_pins $logic -buffer_name port_[regsub -all {\W} [$bterm getName] _]
+        puts "eco: [llength $logic] loads of port [$bterm getName] moved behind a buffer of their own"
+        incr port_loads [llength $logic]
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 1
+    }
+}
 lift_scan_enable
 # the margins leave room for what rerouting the touched nets adds: without them a repair buffer driving an antenna
 # diode came out at 0.88 ns of slew against the 0.75 ns bound
