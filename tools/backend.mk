@@ -50,10 +50,19 @@ $(FINAL_DIR)/final.inputs: $(FLOW_DIR)/fill/fill.odb flow/final.tcl $(BACKEND_CO
 $(FINAL_DIR)/$(DESIGN_TOP).def: $(FINAL_DIR)/final.inputs
 	$(BACKEND_ROUTER) -log $(FINAL_DIR)/final.log flow/final.tcl > /dev/null || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
 
-# setup and hold per mode and corner on the extracted parasitics
-$(FINAL_DIR)/slack.rpt: $(FINAL_DIR)/$(DESIGN_TOP).def flow/final_timing.tcl flow/slack.tcl
-	$(BACKEND_ROUTER) -log $(FINAL_DIR)/final_timing.log flow/final_timing.tcl > /dev/null \
-	    || { tail -20 $(FINAL_DIR)/final_timing.log; exit 1; }
+# setup and hold per mode and corner on the extracted parasitics, one session for each with only its corner loaded
+FINAL_SCENES := $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(mode)_$(corner)))
+FINAL_SLACK_ROWS := $(foreach scene,$(FINAL_SCENES),$(FINAL_DIR)/slack_$(scene).txt)
+$(FINAL_SLACK_ROWS): $(FINAL_DIR)/slack_%.txt: $(FINAL_DIR)/$(DESIGN_TOP).def flow/final_timing.tcl $(wildcard constraints/*.sdc)
+	@rm -f $@
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) OUTPUT=$@ \
+	    $(BACKEND_ROUTER) -log $(FINAL_DIR)/final_timing_$*.log flow/final_timing.tcl > /dev/null \
+	    || { tail -20 $(FINAL_DIR)/final_timing_$*.log; rm -f $@; exit 1; }
+	test -s $@
+
+$(FINAL_DIR)/slack.rpt: $(FINAL_SLACK_ROWS)
+	{ printf '%-22s %9s %10s %9s %10s\n' scene setup_wns setup_tns hold_wns hold_tns; cat $^; } > $@.part
+	mv $@.part $@
 	cat $@
 
 # insertion delay, skew and hold-buffer area at each corner; exits 1 where a target is missed

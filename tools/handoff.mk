@@ -121,14 +121,10 @@ $(HANDOFF_WORK)/plain_check.log: $(HANDOFF_SDCS) flow/handoff_plain.tcl
 	mv $@.part $@
 	cat $@
 
-# the block's own slack, computed as the final timing stage does, with the constraints of the work tree
-$(HANDOFF_WORK)/reference.rpt: $(FINAL_DIR)/$(DESIGN_TOP).def $(foreach rc,max nom min,$(FINAL_DIR)/$(rc).spef) \
-    flow/handoff_reference.tcl flow/scenes.tcl flow/slack.tcl $(wildcard constraints/*.sdc) $(MACRO_LIBS)
+# the block's own slack: the final timing stage's table, one session for each mode and corner
+$(HANDOFF_WORK)/reference.rpt: $(FINAL_DIR)/slack.rpt
 	@mkdir -p $(HANDOFF_WORK)
-	@rm -f $@
-	FINAL_DIR=$(FINAL_DIR) OUTPUT=$@ $(HANDOFF_ROUTER) -log $(HANDOFF_WORK)/reference.log flow/handoff_reference.tcl > /dev/null \
-	    || { tail -20 $(HANDOFF_WORK)/reference.log; rm -f $@; exit 1; }
-	test -s $@
+	cp $< $@
 
 # one fresh timer session for each mode and corner, on the hand-off netlist, parasitics and constraints only
 define timing_session
