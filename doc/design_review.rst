@@ -78,7 +78,8 @@ plusargs (see tb/), flow runs by their record in runs/.
        the filter region would have reached 66% local density.
      - serious
      - Floorplan redrawn with real sizes, 60 um channels, regions at most 60% dense.
-     - runs/first_placement.rst (utilization, macro spacing) and the global-route overflow of the routed run
+     - runs/first_placement.rst (utilization, macro spacing) and runs/global_route.rst (overflow of the routed
+       runs: 9 tracks after the repairs on the record run of 78043dd, not yet none)
    * - R11
      - The cell estimate took one cell per full adder, and only the filter scales with L, so 37,000 cells might not
        be reachable for L in 24 to 32.

@@ -7,8 +7,9 @@ and FEC decoder to the east. This note gives what the chip integrator needs to p
 copies. Word formats, the register map and the behaviour at the ports are in the specification and in the
 Alyssum-SYNC interface document.
 
-All figures below are from the record run of commit ec64240 (runs/signoff_record.rst), which release 1.0 (commit
-881c206, runs/release.rst) keeps unchanged.
+All figures below are from the record run of commit 78043dd (runs/signoff_record2.rst) and the hand-off views
+made from the same build. Release 1.0 (commit 881c206, runs/release.rst) has the earlier layout, with other pin
+positions on the north edge and other figures; this layout has had no release run.
 
 Views
 -----
@@ -87,23 +88,23 @@ capturing edges alike.
      - clk_ahb
      - scan_clk (shift mode)
    * - ss_100C_1v60
-     - 2.874, 3.179
-     - 1.176, 1.302
-     - 0.798, 0.884
-     - 5.352, 5.918
+     - 3.105, 3.434
+     - 1.196, 1.323
+     - 1.154, 1.278
+     - 6.326, 6.994
    * - tt_025C_1v80
-     - 1.589, 1.757
-     - 0.653, 0.723
-     - 0.446, 0.493
-     - 2.905, 3.211
+     - 1.719, 1.900
+     - 0.660, 0.730
+     - 0.632, 0.699
+     - 3.437, 3.799
    * - ff_n40C_1v95
-     - 1.064, 1.177
-     - 0.438, 0.484
-     - 0.302, 0.334
-     - 1.912, 2.114
+     - 1.150, 1.271
+     - 0.446, 0.493
+     - 0.421, 0.466
+     - 2.259, 2.497
 
-For example, the sample inputs at ss get ``set_input_delay -max`` 5.0 + 3.179 = 8.179 ns, and ``sym_data`` at
-ss gets ``set_output_delay -max`` 5.4 - 1.302 = 4.098 ns.
+For example, the sample inputs at ss get ``set_input_delay -max`` 5.0 + 3.434 = 8.434 ns, and ``sym_data`` at
+ss gets ``set_output_delay -max`` 5.4 - 1.323 = 4.077 ns.
 
 Checks
 ------
@@ -114,8 +115,10 @@ Checks
 - every timing view is read back by OpenSTA and its pins are compared with the ports of the timing netlist;
 - for each mode and corner, a fresh OpenSTA session reads only the timing netlist, the kit's Liberty of the
   corner, the SRAM Liberty, the corner's SPEF and the hand-off constraints, and reports worst setup and hold
-  slack. These are compared with the block's own figures, computed as the final timing stage computes them, in
-  one session with both modes at the three corners and the project's constraints.
+  slack. These are compared with the block's own figures from the final timing stage, which times each mode at
+  each corner in a session of its own with only that corner's Liberty and parasitics, on the routed database and
+  the project's constraints. (Read with the three corners in one session, hold at tt and ff came out 8 to 14 ps
+  better than sign-off's on this design.)
 
 The timing comparison passes when worst setup slack is within 2% of the shortest clock period of the mode and
 worst hold slack within 5 ps. The shortest period is that of clk_fec (11.904 ns, so 0.238 ns) in the functional
@@ -133,45 +136,52 @@ of the reference that does not parse fails the check.
      - hold, block
    * - func
      - ss_100C_1v60
-     - 0.167
-     - 0.146
-     - 0.282
-     - 0.281
+     - 0.329
+     - 0.328
+     - 0.301
+     - 0.301
    * - func
      - tt_025C_1v80
-     - 3.664
-     - 3.654
-     - 0.131
-     - 0.131
+     - 3.903
+     - 3.904
+     - 0.126
+     - 0.126
    * - func
      - ff_n40C_1v95
-     - 4.245
-     - 4.236
-     - 0.069
-     - 0.069
+     - 4.444
+     - 4.445
+     - 0.054
+     - 0.054
    * - shift
      - ss_100C_1v60
-     - 15.200
-     - 15.203
-     - 0.496
-     - 0.496
+     - 13.441
+     - 13.442
+     - 0.382
+     - 0.391
    * - shift
      - tt_025C_1v80
-     - 16.781
-     - 16.783
-     - 0.217
-     - 0.217
+     - 15.953
+     - 15.953
+     - 0.199
+     - 0.199
    * - shift
      - ff_n40C_1v95
-     - 17.408
-     - 17.408
-     - 0.098
-     - 0.098
+     - 16.957
+     - 16.958
+     - 0.099
+     - 0.099
+
+The check passes in five scenes and fails in the shift mode at ss, where hold reads 0.382 ns against 0.391 ns. The
+path runs from ``scan_in[1]`` to a scan input of the correlator's history. Its minimum input delay folds in the
+early scan_clk arrival at the budget's reference register, 6.326 ns as the hand-off timer computes it on the
+hand-off netlist and SPEF, where the block's timer reads 6.335 ns on the routed database; the difference of 0.14%
+over a 6.3 ns clock path is more than the 5 ps bound. The hand-off figure is the lower of the two, so a top that
+times the block from the views sees that path 9 ps worse than the block does. This stays open.
 
 ``make handoff-check-bad`` shows each check failing on a bad input: a constraint file with ``source``, variables,
 patterns and expressions (``tests/handoff/not_plain.sdc``), the ss functional view with the ``sym_ready`` pin
 renamed, and the ss functional constraints with one clk_smp period (12.5 ns) added to the maximum input delay of
-the sample port, which the timing comparison refuses (setup -11.589 ns against 0.146 ns).
+the sample port, which the timing comparison refuses (setup -11.840 ns against 0.328 ns).
 
 Gate-level simulation
 ---------------------
@@ -183,8 +193,8 @@ reset start unknown. The testbench holds ``scan_mode``, ``scan_en`` and ``scan_i
 any run fails. ``make gate-sim-bad`` runs the workload test on a copy of the netlist with ``sym_data[0]`` held
 low, which the testbench's symbol check must refuse.
 
-All twelve runs pass on the routed netlist of the final design, in 45 s together (1 to 13 s a run, each with its
-own compilation). The workload run gives 76.19 Mbaud, as on the RTL.
+All twelve runs pass on the routed netlist of the final design, in 43 s together (each with its own
+compilation). The workload run gives 76.19 Mbaud, as on the RTL.
 
 Outline and pins
 ----------------
@@ -207,29 +217,30 @@ west and east edges (``clk_smp`` is 0.30 by 0.30 um), and on met2 on the north a
    * - ``clk_smp``, ``smp_valid``, ``rst_smp_n``
      - west
      - met3
-     - y 716.42, 742.90, 1,334.50
+     - y 716.42, 616.42, 949.62
    * - ``sym_data[31:0]``
      - east
      - met3
-     - y 740.18 to 812.26
+     - y 736.10 to 794.58
    * - ``sym_valid``, ``sym_ready``, ``rst_fec_n``, ``clk_fec``
      - east
      - met3
-     - y 829.94, 831.30, 950.98, 956.42
+     - y 809.54, 810.90, 933.30, 931.94
    * - ``ahb_*``, ``clk_ahb``, ``rst_ahb_n``
      - north
      - met2
-     - x 20.47 to 602.83
+     - x 1,629.55 to 1,770.31
    * - ``desc_valid``, ``desc_data[31:0]``, ``desc_ready``
      - north
      - met2
-     - x 495.19 to 591.79
+     - x 1,619.43 to 1,778.59
    * - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
      - met2
-     - x 1,476.83 to 1,733.51
+     - x 1,476.83 to 1,735.35
 
-The north pins of the AHB bus and the descriptor port are interleaved in one stretch west of the PN table.
+The north pins of the AHB bus and the descriptor port are interleaved in one 160 um stretch centred on the channel
+between the drift table and FIFO hi (release 1.0 had them west of the PN table).
 
 Power
 -----
@@ -253,11 +264,12 @@ joined to them inside the block, so the macros need no connection of their own a
      -
      - the standard-cell rows
    * - met4
-     - vertical, 81 of each net
+     - vertical, 20 of each net, and one more in each of the three channels between facing macros (VGND in the
+       PN-drift and drift-FIFO hi channels, VPWR between the replay macros)
      - 1.60
-     - 27.14
-     - x 43.13, x 56.70
-     - y 32.40 to 1,422.80, broken over the SRAMs
+     - 110.40, the two nets alternating every 55.20
+     - x 88.90, x 144.10
+     - y 32.14 to 1,422.80, broken over the SRAMs
    * - met5
      - horizontal, 51 of each net
      - 1.60
@@ -271,10 +283,15 @@ The abstract obstructs every layer up to met5 over the whole outline, so no wire
 the top's grid joins the block only on these pin shapes. The straps end about 30 um inside the outline, so the
 top's met5 straps must be laid onto the block's own, at the same pitch and offset, to reach them.
 
+The met4 straps are centred on the 6.9 um global-routing grid and stand 55.2 um apart, fewer than a strap pitch
+would need for the drop alone, because each strap's vias to the rails take routing capacity from the column that
+it crosses (runs/global_route.rst).
+
 The specification's static IR-drop limit of 2% per rail is shared between the block and the top, since their
 drops add. The block's own drop, with each SRAM at 4 mW and the workload's activity, fed at its met5 pin shapes, is
-0.04% (0.73 mV of 1.8 V) on each rail. The top may therefore add up to 1.96% (35.3 mV) per rail, measured at the
-block's met5 pins, with each copy's SRAMs counted at 4 mW in its own analysis.
+0.11% (1.95 mV of 1.8 V) on VPWR and 0.07% (1.20 mV) on VGND. The top may therefore add up to 1.89% (34.0 mV) on
+VPWR and 1.93% (34.8 mV) on VGND, measured at the block's met5 pins, with each copy's SRAMs counted at 4 mW in its
+own analysis.
 
 Clocks
 ------
@@ -322,17 +339,17 @@ measured from the clock pin with a ``sky130_fd_sc_hd__buf_4`` driving it, on the
      - clk_fec insertion, skew (ns)
      - clk_ahb insertion, skew (ns)
    * - ss_100C_1v60
-     - 3.028, 0.372
-     - 1.238, 0.125
-     - 0.840, 0.098
+     - 3.271, 0.359
+     - 1.259, 0.080
+     - 1.214, 0.160
    * - tt_025C_1v80
-     - 1.673, 0.192
-     - 0.687, 0.069
-     - 0.469, 0.055
+     - 1.810, 0.183
+     - 0.695, 0.052
+     - 0.663, 0.095
    * - ff_n40C_1v95
-     - 1.120, 0.125
-     - 0.460, 0.050
-     - 0.317, 0.041
+     - 1.211, 0.112
+     - 0.469, 0.042
+     - 0.442, 0.066
 
 The timing views carry the latency of the minimum and maximum clock tree path of each clock pin, measured from the
 pin without a driver.
@@ -349,28 +366,28 @@ constraints (``build/handoff/report.txt`` repeats it from the final reports):
      - shift setup (ns)
      - shift hold (ns)
    * - ss_100C_1v60
-     - 0.146
-     - 0.281
-     - 15.203
-     - 0.496
+     - 0.328
+     - 0.301
+     - 13.442
+     - 0.391
    * - tt_025C_1v80
-     - 3.654
-     - 0.131
-     - 16.783
-     - 0.217
+     - 3.904
+     - 0.126
+     - 15.953
+     - 0.199
    * - ff_n40C_1v95
-     - 4.236
-     - 0.069
-     - 17.408
-     - 0.098
+     - 4.445
+     - 0.054
+     - 16.958
+     - 0.099
 
 The sign-off command's own figures on the same design, from its port budgets at the mean clock arrival, are
-setup 0.307 / 3.638 / 4.232 ns and hold 0.258 / 0.119 / 0.063 ns in the functional mode, and setup 15.260 /
-16.728 / 17.378 ns and hold 0.479 / 0.212 / 0.093 ns in the shift mode (ss / tt / ff). The worst functional setup
-path lies inside the correlator, and the thinnest hold margin at ff is the removal of the AHB bus side's reset
+setup 0.444 / 3.935 / 4.423 ns and hold 0.310 / 0.130 / 0.054 ns in the functional mode, and setup 13.364 /
+15.876 / 16.900 ns and hold 0.401 / 0.194 / 0.100 ns in the shift mode (ss / tt / ff). The worst functional setup
+path lies inside the carrier loop, and the thinnest hold margin at ff is at the sample input registers
 (runs/worst_paths.rst).
 
-Hold repair added 313 cells of 1,889.3 um2, 0.23% of the 835,804 um2 of standard cells in the final netlist.
+Hold repair added 471 cells of 3,388.2 um2, 0.40% of the 839,508 um2 of standard cells in the final netlist.
 
 Port budgets. The neighbours launch and capture at the ports with matched latency. The block's input and output
 delays are therefore counted from the mean clock arrival at its registers, not from the edge at the clock pin
@@ -451,7 +468,7 @@ Scan
 Scan is full scan with muxed scan flip-flops (the kit's ``sdfxtp``, ``sdfrtp`` and ``sdfstp`` cells) in eight
 chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` and starts and ends on clk_smp registers. The chains are
 stitched by location after the first global placement, and no later stage reorders them. Figures in this section
-are from the record run of commit ec64240.
+are from the record run of commit 78043dd.
 
 Shift
 ~~~~~
@@ -504,8 +521,8 @@ shifts (57.3 us at 25 MHz). Flip-flops are counted from ``scan_in``.
      -
    * - 1
      - 1,433
-     - clk_smp 1 to 668, clk_ahb 669 to 765, clk_smp 766 to 1,433
-     - ``scan_lockup_1_0`` after 668, ``scan_lockup_1_1`` after 765
+     - clk_smp
+     -
    * - 2
      - 1,433
      - clk_smp
@@ -520,18 +537,18 @@ shifts (57.3 us at 25 MHz). Flip-flops are counted from ``scan_in``.
      -
    * - 5
      - 1,433
-     - clk_smp
-     -
+     - clk_smp 1 to 703, clk_ahb 704 to 729, clk_smp 730 to 1,433
+     - ``scan_lockup_5_0`` after 703, ``scan_lockup_5_1`` after 729
    * - 6
      - 1,433
-     - clk_smp
-     -
+     - clk_smp 1 to 681, clk_ahb 682 to 752, clk_smp 753 to 1,433
+     - ``scan_lockup_6_2`` after 681, ``scan_lockup_6_3`` after 752
    * - 7
      - 1,433
      - clk_smp 1 to 546, clk_fec 547 to 886, clk_smp 887 to 1,433
-     - ``scan_lockup_7_2`` after 546, ``scan_lockup_7_3`` after 886
+     - ``scan_lockup_7_4`` after 546, ``scan_lockup_7_5`` after 886
 
-Each of the four hops between domains passes a negative-level lockup latch (``sky130_fd_sc_hd__dlxtn_1``) clocked
+Each of the six hops between domains passes a negative-level lockup latch (``sky130_fd_sc_hd__dlxtn_1``) clocked
 by the launching domain. It holds the bit through the high half of the cycle and adds no shift, so the lengths
 count flip-flops only.
 
@@ -576,7 +593,8 @@ netlist contains the tap, fill and antenna diode cells, which the kit's function
 pattern is shifted into every chain at 25 MHz with the pin values above, and every bit at ``scan_out`` must match
 the bit driven exactly one chain length earlier. Before each of the last 16 shifts every described flip-flop is also
 read, and it must hold the bit that its position in the description gives. ``make scan-shift`` does the same on the
-placed netlist with a description of the placed database, whose chains list the same flip-flops in the same order.
+placed netlist with a description of the placed database, whose chains list the same flip-flops in the same order. All
+runs in the table are of 78043dd.
 
 .. list-table::
    :header-rows: 1
@@ -629,11 +647,12 @@ Known limits
   the crossing bounds into registers inside the block and the bound on ``scan_out``, so the model can only be
   tighter than the block.
 - The thinnest hold of the block with the ``buf_4`` driver of its own constraints is at ff in the functional mode:
-  0.063 ns of removal from the AHB reset synchronizer to the bus side, and 0.082 ns of hold from ``ahb_hwdata``
-  (sign-off's figures). Without a driver at the pins, as
-  in the views, it is smaller; the top's own drivers and wires add to it.
-- Global routing of the block ended with 173 tracks of overflow, which its detailed routing cleared; the routed
-  block has no router violation (runs/global_route.rst).
-- The clk_smp insertion delay at ss (3.028 ns) rests on the tree builder's choice of levels; a rebuilt tree may
+  0.054 ns from the sample inputs ``smp_data`` to their input registers (sign-off's figure). Without a driver at
+  the pins, as in the views, it is smaller; the top's own drivers and wires add to it.
+- The hand-off constraints read hold 9 ps lower than the block's own timing on ``scan_in[1]`` in the shift mode at
+  ss (see Checks), so ``make handoff-check`` fails in that one scene.
+- Global routing of the block ends with 11 tracks of overflow, 9 after its repairs, which its detailed routing
+  clears; the routed block has no router violation (runs/global_route.rst).
+- The clk_smp insertion delay at ss (3.271 ns) rests on the tree builder's choice of levels; a rebuilt tree may
   read about 0.24 ns more or less (runs/clock_latency.rst).
 - The met5 and met4 power straps end about 30 um inside the outline (see Power).

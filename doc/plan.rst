@@ -716,8 +716,11 @@ east-west. The sign-off figure, which counts the macros, is reported beside it.
      - south, scheduler and tracker
 
 Macros with pins on facing edges stand at least 60 um apart. Samples and ``clk_smp`` enter on the west side,
-symbols and ``clk_fec`` leave on the east, descriptors and the AHB bus are on the north side and the scan pins on
-the south. Signals use met1 to met4, the power grid met4 and met5.
+symbols and ``clk_fec`` leave on the east, descriptors and the AHB bus are on the north side, on a stretch over
+the channel between the drift table and FIFO hi, and the scan pins on the south. Each corner of a macro edge that
+faces the band keeps a 30 um square free of cells, where the wires turn round the macro. Signals use met1 to
+met4, the power grid met4 and met5: rails on met1, met4 straps 55.2 um apart (VPWR and VGND alternating), met5
+straps 13.6 um apart.
 
 Sizes and margins
 -----------------

@@ -90,3 +90,14 @@ Not checked
 Trunks with three or more inverters and a tree built by the flow's own script were not tried again on this
 placement; the earlier record found both worse. The latency of clk_fec and clk_ahb was not worked on, as both have
 over 2 ns of room.
+
+Later layout
+------------
+
+The second round of the global-route work (runs/global_route.rst) changed the floorplan and the grid, and the
+record run of 78043dd (runs/signoff_record2.rst) reads 3.271 ns at ss (tt 1.810, ff 1.211) with a skew of
+0.359 ns: 0.24 ns more, the step of one tree level above, with the same tree settings. The target of 3.2 ns is
+missed by 0.07 ns and the specification's 3.5 ns is met with 0.23 ns left. The tree of that run was not followed
+level by level, and no tree setting was tried on it: any change at the tree stage or before it draws the placement
+of the repairs anew, which moves the global-route overflow by more than most changes do (runs/global_route.rst). The hold buffers are 0.40% of the
+standard-cell area.

@@ -9,8 +9,8 @@ macros, and the upper-right corner of replay hi. Every trial below ran from floo
 synthesized netlist, and was judged on the global route's own report. Overflow counts tracks over the adjusted
 capacity (met1 0.45, met2 0.35, met3 and met4 0.10), and every overflowing edge still had free tracks.
 
-Cause
------
+First round: cause
+------------------
 
 The placer raises the planned density of 0.55 to the uniform density of the free rows (``GPL-0302``: 0.58, 0.63
 after its repairs), so a lower ``PLACE_DENSITY`` changes nothing: the trial at 0.50 placed every cell in the same
@@ -29,8 +29,8 @@ The antenna stage added 70 to 90 tracks in every trial. It read the routes back 
 the nets that its diodes and repeaters changed in three passes only (``GRT-0752 ... in up to 3 passes``), where the
 end of the timing repair reroutes them with the nets around the congestion in up to 50.
 
-Trials
-------
+First round: trials
+-------------------
 
 .. list-table::
    :header-rows: 1
@@ -128,8 +128,8 @@ region, and the overflow there rose. Alleys free of logic beside the two macro e
 the logic they displaced into the band, and the overflow rose too. Three free sites beside each correlator cell left too little room for the
 rest: the uniform density rose from 0.62 to 0.66.
 
-Change
-------
+First round: change
+-------------------
 
 ``flow/global_place.tcl`` keeps two free sites beside each correlator cell (``PLACE_WIDE_CELLS``,
 ``PLACE_WIDE_PADDING``) and one beside the others (``PLACE_PADDING``), in place of one for every cell. The antenna
@@ -171,13 +171,278 @@ detailed-placement stage) moved the placement again; the record run of ec64240 (
 The pictures ``runs/congestion.png`` (overflowing gcell edges after the repairs, yellow one track, orange two or
 three, red four or more) and ``runs/units.png`` (placement coloured by unit, macros named) are of the adopted run.
 
+Second round: what crosses the hot spots
+----------------------------------------
+
+The release run of commit 881c206 (the same layout as the record run of ec64240) was read net by net: each net on
+an overflowing gcell edge was traced back through its buffers to the register or port that drives it, and the
+nets that leave the north-west region were counted the same way.
+
+- 645 driving signals have loads both inside the north-west region (west of the PN table, above the band) and
+  outside it. About 500 are the correlator's own: the I half of the filter (history_i, its sixteen group trees and
+  their registers) lies in an L from the region round the PN table's south-west corner into the band under the
+  table, so that group trees, their sum and carry registers and the tap signs turn at that corner. About 110 are
+  the AHB slave's and the descriptor port's: the 122 north pins stood on the stretch of the north edge over the
+  region, the bus side (clk_ahb) sat in the region's north-east corner, and the register side in the band under
+  the channel between the two tables, so the crossing of the two halves and the descriptor data ran down the
+  table's west edge and turned east at the same corner.
+- 258 nets cross the line x = 650 um in the top 115 um of the band, right under that corner; 192 of them are the
+  outputs of repair buffers, whose drivers are the group sum and carry registers (77), history_i (34), the tap
+  signs (32), descriptor data (28), the AHB register side (about 35) and the filter's I output (23).
+- At the replay macros, the nets on the overflowing edges are the correlator's Q half and tap signs above replay
+  lo's read port, and at replay hi's north-east corner the peak detector's delay line, both replay read ports and
+  the filter outputs.
+- Of the overflowing edges, 76% of the horizontal and 93% of the vertical ones lay in gcell columns that hold a
+  met4 strap, against 64% of all columns. A strap every 13.57 um (VPWR and VGND alternating, 27.14 um per net)
+  brings a stack of vias from met1 to met4 at every rail of its net, and the vertical capacity of such a column
+  was 11.9 tracks against 15.0 in a column without one.
+
+- The same holds for horizontal capacity: each stack's met3 metal stood midway between two met3 tracks (the rails
+  sit there) and took both, so that horizontal overflow lined up in vertical strings of gcells at the strap
+  columns, with 11 to 15 tracks of capacity there against 16 to 20 beside them.
+- The overflow left after the changes below sat in the gcells at the macro corners that face the band, where the
+  wires turn round the macros.
+
+Second round: trials
+--------------------
+
+Each trial ran from floorplan to antenna repair from the synthesized netlist of 881c206, at 8 threads, and was
+judged at global route. Since the spread between placement draws of the same scripts (173 to 272 tracks at the
+start) was as large as most effects, a change was kept only where it held over two or three draws: draws are the
+placer's random seeds, 1 being the flow's. Figures are tracks of overflow at global route and after its repairs
+(the antenna repair included), then setup in func at ss and hold in func at ff at global route, in ns. Each row
+builds on the row named in its first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - draw 1
+     - draw 2
+     - draw 3
+     - setup, hold (draw 1)
+   * - scripts of 881c206
+     - 179, 173
+     - 282, 272
+     - 216, 243
+     - 0.253, 0.075
+   * - north pins over the PN-drift channel (300 um)
+     - 568, 568
+     -
+     -
+     - 0.196, 0.068
+   * - the filter's I half in a placement region west of the PN table, sized to its share of the free area
+     - about 40,000; global route stopped (``GRT-0116``)
+     -
+     -
+     - not timed
+   * - annealing after legalisation (``improve_placement``)
+     - 209, 170
+     -
+     -
+     - 0.373, 0.073
+   * - the same, and global route without timing weights
+     - 192, 223
+     -
+     -
+     - 0.358, 0.073
+   * - D: north pins over the drift-FIFO hi channel (300 um), with the annealing
+     - 178, 139
+     - 305, 273
+     - 260, 193
+     - 0.473, 0.085
+   * - D, band above the north macros 27.6 um instead of 41.4
+     - 200, 151
+     -
+     -
+     - 0.529, 0.069
+   * - D, global placement without timing weights
+     - 153, 172
+     -
+     -
+     - 0.464, 0.064
+   * - D, routability-driven placement with the density held to 0.70
+     - 198, 155
+     -
+     -
+     - 0.426, 0.064
+   * - D, north macros' lower edge 0.8 um above the 6.9 um gcell grid
+     - 306, 266
+     -
+     -
+     - 0.289, 0.058
+   * - PN and drift tables 330 um from the core's west edge, with D
+     - 617, 574
+     -
+     -
+     - 0.256, 0.056
+   * - PN and drift tables at the core's west edge, with D
+     - 957, 1,032
+     -
+     -
+     - 0.131, 0.059
+   * - P: met4 straps at 54.28 um per net (one every 27.14 um), on 881c206
+     - 196, 93
+     - 137, 137
+     - 145, 132
+     - 0.098, ...
+   * - P with straps at 108.56 um per net
+     - 135, 93
+     -
+     -
+     - 0.501, ...
+   * - P with D
+     - 146, 134
+     - 118, 92
+     - 131, 113
+     - 0.397, ...
+   * - O: P with each stack's met2 and met3 metal on a routing track (``-ongrid``)
+     - 105, 71
+     - 121, 109
+     - 67, 80
+     - 0.317, ...
+   * - E: O with D (the scripts of commit 8bb4851)
+     - 54, 56
+     - 58, 52
+     - 85, 66
+     - 0.378, ...
+   * - K: E with a 30 um square free of cells at each band-side macro corner
+     - 28, 21
+     - 47, 32
+     -
+     - 0.307, ...
+   * - K with the descriptor pins over the PN-drift channel
+     - 173, 210
+     - 264, 36
+     -
+     - 0.541, ...
+   * - K with the PN and drift tables 40 um further west
+     - 126, 134
+     - 62, 70
+     -
+     - 0.440, ...
+   * - K with the AHB pins on 160 um instead of 300
+     - 35, 25
+     - 56, 30
+     -
+     - 0.203, ...
+   * - the same with 50 passes for the reroute after the repairs
+     - 35, 25
+     - 56, 30
+     -
+     - unchanged: the reroute kept to 3 passes
+   * - S: K, 160 um, straps 108.56 um per net
+     - 29, 14
+     - 20, 18
+     -
+     - 0.474, ...
+   * - S with straps 55.2 um apart, centred on gcell edges, one of them beside the PN table's corner
+     - 7, 3
+     - 38, 28
+     -
+     - 0.346, ...
+   * - S with straps 55.2 um apart, centred in gcells
+     - 18, 17
+     - 27, 27
+     -
+     - 0.359, ...
+   * - V: S with straps 55.2 um apart on gcell edges, 2.7 gcells from the PN table's corner (adopted, 5a814ff)
+     - 11, 9
+     - 16, 11
+     - 41, 40
+     - 0.364, 0.074
+   * - V with 50 um squares at the corners
+     - 54, 39
+     - 17, 10
+     - 57, 48
+     - 0.473, 0.075
+   * - V with straps 110.4 um apart
+     - 20, 16
+     - 52, 40
+     - 51, 75
+     - 0.473, 0.065
+   * - V with the north macros' lower edge 0.8 um above the gcell grid
+     - 33, 32
+     - 78, 67
+     - 74, 84
+     - 0.511, 0.059
+
+An ellipsis marks a hold figure that was not read.
+
+The north pins over the PN-drift channel sent their nets down a 60 um channel, which then overflowed along its
+whole length by about 290 tracks; the descriptor pins alone there did no better. Over the 113 um channel between
+the drift table and FIFO hi, the AHB and descriptor nets left the north-west corner (its overflow fell from about
+110 to 35 tracks on draw 1), and the narrower 160 um stretch took away the overflow at the top of that channel,
+where the nets from the pins over the macros had turned down into it. The placement region stopped the other
+cells at its edge, where they piled up. Moving the tables west, lowering the band above them or putting their
+lower edge on the gcell grid raised the overflow. The annealing shortened the wires by 2.3%.
+
+The grid made the largest difference: the met4 strap pitch and the vias on the tracks together took the three
+draws from 173, 272 and 243 to 71, 109 and 80 tracks, and the strap pitch of 55.2 um a further step. The squares
+at the macro corners halved what was left. Beyond these, straps further apart, larger squares or a narrower band
+were no better over the draws.
+
+Second round: changes
+---------------------
+
+- ``flow/power.tcl``: met4 straps 55.2 um apart (110.4 um per net, VPWR and VGND alternating), centred on gcell
+  edges and 2.7 gcells from the PN table's south-west corner, in place of one every 13.57 um; the met1-to-met4
+  stacks put their met2 and met3 metal on routing tracks. The met5 straps and pins, the rails and the SRAMs' grid
+  are unchanged.
+- ``flow/macros.tcl``: a 30 um square at each band-side corner of each macro (halo included) has its rows cut
+  out, so that it holds no cell and needs no tap.
+- ``flow/pins.tcl``: the AHB and descriptor pins stand on a 160 um stretch of the north edge centred on the channel
+  between the drift table and FIFO hi (``NORTH_PIN_SPAN``), in place of the stretch over the north-west region.
+- ``flow/detail_place.tcl``: annealing after legalisation (``improve_placement``).
+- ``flow/eco.tcl``: the slew and load repair on the extracted wires goes round until none is left (at most
+  ``ECO_ROUNDS`` rounds, each with its detailed route), and the stage stops if any remain. A whole sign-off of
+  2e5d6ed (straps at 54.28 um per net) had failed on one net of a repair buffer that the last detailed route had taken 1.2 mm round the PN
+  table's corner for 0.2 mm between its pins (1.10 ns of slew against 0.75); on the same routed database the new
+  stage needed two further rounds and left none.
+
+Result
+------
+
+The record run of 78043dd (runs/signoff_record2.rst), from a fresh clone, repeats draw 1 of the adopted scripts:
+
+::
+
+    [INFO GRT-9010] 9 gcell edges exceed the adjusted capacity by 11 tracks; all have free tracks.
+    [INFO GRT-9010] 8 gcell edges exceed the adjusted capacity by 9 tracks; all have free tracks.
+    antenna: 76 nets left over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ec64240
+     - 78043dd
+   * - overflow at global route, after its repairs and the antenna repair (tracks)
+     - 179, 173
+     - 11, 9
+   * - router violations after detailed route, antenna violations
+     - 0, 0
+     - 0, 0
+   * - setup func ss, hold func ff, sign-off (ns)
+     - 0.307, 0.063
+     - 0.444, 0.054
+   * - static IR drop, worst rail
+     - 0.04%
+     - 0.11%
+   * - clk_smp insertion at ss, skew (ns)
+     - 3.028, 0.372
+     - 3.271, 0.359
+
+The pictures ``runs/congestion.png`` and ``runs/units.png`` are of this run now. The nine tracks left lie on
+single gcell edges above replay lo, at the mouth of the channel between the replay macros, in the band under the
+PN table and at the top of the drift-FIFO hi channel.
+
+
 Not met
 -------
 
-The plan's rule is not met: 173 tracks of overflow remain on 158 gcell edges, most of them one track, along the PN
-table's west edge, in the correlator's part of the band and at the mouths of the replay macros. Detailed routing clears them in its
-first passes. The die cannot grow for them under the outline goal. The attempts above that aimed at the cause
-(lower density at the three places, the north region opened on both sides, the PN table's pins turned away from the
-region, alleys beside the macro edges, more room beside the correlator's cells) each moved or reduced the overflow
-without removing it. The
-layer adjustments were not lowered, because that removes the reported overflow without adding room.
+The plan's rule is still not met: 9 tracks of overflow remain after the repairs on 8 gcell edges, which detailed
+routing clears in its first passes, and the same scripts give 11 and 40 on two other placement draws. The die
+cannot grow for them under the outline goal, and the layer adjustments were not lowered, because that removes the
+reported overflow without adding room. What is left sits in single gcells with no common cause that the trials
+found: further changes of the grid, the corner squares or the macro edges gave no better result over the draws.

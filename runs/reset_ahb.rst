@@ -42,6 +42,10 @@ has nine recovery and nine removal checks.
      - 7.319 / 0.318
      - 7.748 / 0.233
      - 7.953 / 0.162
+   * - later layout with the AHB pins over the drift-FIFO hi channel (record run of 78043dd)
+     - 5.958 / 0.928
+     - 7.082 / 0.491
+     - 7.495 / 0.341
 
 Bench
 -----

@@ -68,6 +68,40 @@ Runs
      - 324 / 475 tracks before, 179 / 173 after (at global route / after antenna repair)
      - 0
      - 835,804; overflow not removed
+   * - `global_route <global_route.rst>`_ (second round)
+     - global route and antenna repair in 60 trial runs over placement draws
+     - 0.098 to 0.594 at global route, func ss
+     - 0.00
+     - 0.051 to 0.085 at global route (func ff)
+     - from 173 / 272 / 243 (three draws of 881c206) to 9 / 11 / 40 tracks after the repairs (5a814ff)
+     - not routed
+     - trials only
+   * - `global_route <global_route.rst>`_ (sign-off of 2e5d6ed)
+     - whole sign-off of a fresh clone, met4 straps at 54.28 um per net; stopped after the failure
+     - all corners met (slack passed)
+     - 0.00
+     - met
+     - 196 at global route, 93 after its repairs
+     - not reached
+     - SIGNOFF FAIL: electrical, two pins of one repair buffer net at 1.104 and 1.039 ns of slew (limit 0.75), the
+       net routed 1.2 mm for 0.2 mm between its pins
+   * - `global_route <global_route.rst>`_ (sign-off of 0480d74)
+     - whole sign-off of a fresh clone, with the vias on the tracks, the north pins moved, the annealing and the
+       repeated slew rounds
+     - slack passed (figures not kept)
+     - 0.00
+     - met
+     - 54 at global route, 56 after its repairs
+     - 0
+     - SIGNOFF PASS, 28 passed
+   * - `global_route <global_route.rst>`_ (sign-off of 5a814ff)
+     - whole sign-off of a fresh clone with the corner squares and the new strap pitch; stopped after the failure
+     - slack passed
+     - 0.00
+     - met
+     - 11 at global route, 9 after its repairs
+     - not reached
+     - SIGNOFF FAIL: electrical, rst_fec_n reached a synchronizer's reset pin with no buffer between
    * - `reset_ahb <reset_ahb.rst>`_
      - routed, recovery and removal of rst_ahb_n
      - as signoff_record
@@ -100,3 +134,11 @@ Runs
      - 179 at global route, 173 after antenna repair, none after detailed route
      - 0
      - 835,804; SIGNOFF PASS, release 1.0
+   * - `signoff_record2 <signoff_record2.rst>`_
+     - whole sign-off of 78043dd from a fresh clone, with --record; hand-off views and checks from the same build
+     - func ss 0.444, tt 3.935, ff 4.423; shift ss 13.364
+     - 0.00
+     - worst 0.054 (func ff)
+     - 11 at global route, 9 after its repairs and the antenna repair, none after detailed route
+     - 0
+     - 839,508; SIGNOFF PASS; hand-off timing check fails in one scene (shift ss hold, 9 ps)

@@ -93,3 +93,36 @@ Not checked
 
 The slacks are those after hold repair; the design was not rebuilt without its hold cells, so the slack that the
 hops would have had without them is not known. Hops through inverter pairs or lockup latches are not counted.
+
+Later layout
+------------
+
+``make worst-paths`` on the record run of 78043dd (runs/signoff_record2.rst), the layout of the second round of
+the global-route work, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ec64240
+     - 78043dd
+   * - D hops: all, across domains, direct, on a shared leaf
+     - 2,952, 36, 2,550, 749 (25.7%)
+     - 3,454, 39, 2,689, 868 (25.4%)
+   * - SCD hops: all, direct, on a shared leaf
+     - 11,345, 11,086, 5,086 (44.8%)
+     - 11,323, 11,040, 5,324 (47.0%)
+   * - worst hold of a same-domain hop at ss, tt, ff, D / SCD (ns)
+     - 0.533 / 0.528, 0.217 / 0.218, 0.102 / 0.098
+     - 0.527 / 0.516, 0.227 / 0.199, 0.114 / 0.099
+   * - largest local skew at ss, D / SCD (ns); hops over 0.1 ns at ss, D / SCD
+     - 0.292 / 0.280; 62 / 287
+     - 0.183 / 0.211; 81 / 262
+   * - hold cells on same-domain hops
+     - 112 cells, 439.2 um2, 0.05%
+     - 177 cells, 675.7 um2, 0.08%, all on hops apart from a shared leaf
+   * - all hold cells
+     - 0.23%
+     - 0.40%
+
+The decision stands: every same-domain hop meets hold at every corner in both modes, with 0.099 ns left at ff.
