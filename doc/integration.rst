@@ -174,9 +174,13 @@ of the reference that does not parse fails the check.
 The check passes in five scenes and fails in the shift mode at ss, where hold reads 0.382 ns against 0.391 ns. The
 path runs from ``scan_in[1]`` to a scan input of the correlator's history. Its minimum input delay folds in the
 early scan_clk arrival at the budget's reference register, 6.326 ns as the hand-off timer computes it on the
-hand-off netlist and SPEF, where the block's timer reads 6.335 ns on the routed database; the difference of 0.14%
-over a 6.3 ns clock path is more than the 5 ps bound. The hand-off figure is the lower of the two, so a top that
-times the block from the views sees that path 9 ps worse than the block does. This stays open.
+hand-off netlist and SPEF, where the block's timer reads 6.335 ns on the routed database. Probes on the record
+run's build: the router's timer on the hand-off netlist, SPEF and constraints reads 0.381 ns, and on the routed
+database with the hand-off constraints also 0.381 ns, so the timers agree and the folded number carries the
+difference; keeping the antenna diodes in the timing netlist moved the check to 0.384 ns; the remaining 7 ps of
+clock arrival between the hand-off netlist and the routed database were not traced. The hand-off figure is the
+lower of the two, so a top that times the block from the views sees that path 9 ps worse than the block does.
+This stays open.
 
 ``make handoff-check-bad`` shows each check failing on a bad input: a constraint file with ``source``, variables,
 patterns and expressions (``tests/handoff/not_plain.sdc``), the ss functional view with the ``sym_ready`` pin
