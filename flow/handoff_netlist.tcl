@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 # the layout netlist, with supplies, for the top's LVS
 write_verilog -include_pwr_gnd $::env(LAYOUT_NETLIST)
 
-# taps, fill, decap and antenna diodes have no logic; they are deleted from this session only
+# taps, fill and decap have no signal pin; they are deleted from this session only. The antenna diodes stay, as
+# loads: without them the scan clock reached the reference register of the port budgets 6 ps early at ss
 set counts [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -19,7 +20,7 @@ foreach inst [$block getInsts] {
             incr signals
         }
     }
-    if {$signals && [$master getType] ne "CORE_ANTENNACELL"} {
+    if {$signals} {
         continue
     }
     dict incr counts [$master getName]
