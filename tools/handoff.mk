@@ -121,10 +121,23 @@ $(HANDOFF_WORK)/plain_check.log: $(HANDOFF_SDCS) flow/handoff_plain.tcl
 	mv $@.part $@
 	cat $@
 
-# the block's own slack: the final timing stage's table, one session for each mode and corner
-$(HANDOFF_WORK)/reference.rpt: $(FINAL_DIR)/slack.rpt
+# the block's own slack with the project's constraints, one fresh session of the hand-off timer for each mode and
+# corner on the timing netlist and the corner's parasitics
+HANDOFF_REFERENCE_ROWS := $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_WORK)/reference_$(scene).txt)
+$(HANDOFF_REFERENCE_ROWS): $(HANDOFF_WORK)/reference_%.txt: $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_SPEFS) \
+    flow/handoff_reference.tcl $(wildcard constraints/*.sdc) $(MACRO_LIBS)
 	@mkdir -p $(HANDOFF_WORK)
-	cp $< $@
+	@rm -f $@
+	MODE=$(call scene_mode,$*) CORNER=$(call scene_corner,$*) CELL_LIB=$(HANDOFF_CELL_LIB_$(call scene_corner,$*)) \
+	    NETLIST=$(HANDOFF_DIR)/$(DESIGN_TOP).v SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(HANDOFF_RC_$(call scene_corner,$*)).spef \
+	    CONSTRAINTS_DIR=constraints OUTPUT=$@ $(HANDOFF_TIMER) flow/handoff_reference.tcl > $(HANDOFF_WORK)/reference_$*.log 2>&1 \
+	    || { tail -5 $(HANDOFF_WORK)/reference_$*.log; rm -f $@; exit 1; }
+	test -s $@
+
+$(HANDOFF_WORK)/reference.rpt: $(HANDOFF_REFERENCE_ROWS)
+	{ printf '%-22s %9s %10s %9s %10s\n' scene setup_wns setup_tns hold_wns hold_tns; cat $^; } > $@.part
+	mv $@.part $@
+	cat $@
 
 # one fresh timer session for each mode and corner, on the hand-off netlist, parasitics and constraints only
 define timing_session
