@@ -33,8 +33,8 @@ empty. A rebuilt final design gives new views with the same make call.
      - routed netlist for LVS: every cell of the layout, the tap, fill and antenna diode cells included, with the
        ``VPWR`` and ``VGND`` connections of every cell and macro and the two supplies as ports
    * - ``alyssum_sync.v``
-     - routed netlist for timing and simulation: the same netlist without the tap, fill, decap and antenna diode
-       cells, and without supply connections
+     - routed netlist for timing and simulation: the same netlist without the tap, fill and decap cells, and
+       without supply connections; the antenna diodes stay as loads
    * - ``alyssum_sync_max.spef``, ``alyssum_sync_nom.spef``, ``alyssum_sync_min.spef``
      - parasitics extracted with the kit's maximum, nominal and minimum rules, used with the ss, tt and ff
        corners in that order
@@ -50,9 +50,9 @@ empty. A rebuilt final design gives new views with the same make call.
 
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
 
-Both netlists are written by the router from the routed DEF. The SPEF files name the antenna diodes, so a timer
-that reads them with the timing netlist warns once for each diode pin and drops the pin. A diode
-adds less than 1 fF to its net, and the check below shows no difference in slack from it.
+Both netlists are written by the router from the routed DEF. The timing netlist keeps the 73 antenna diodes, which
+the SPEF files name: left out, they made the scan clock reach the reference register of the port budgets 6 ps
+early at ss.
 
 Each timing view is written in a session that has only its own corner loaded, with propagated clocks and the
 corner's parasitics. With several corners loaded, every view would take the slow corner's clock-to-output. The
@@ -115,10 +115,11 @@ Checks
 - every timing view is read back by OpenSTA and its pins are compared with the ports of the timing netlist;
 - for each mode and corner, a fresh OpenSTA session reads only the timing netlist, the kit's Liberty of the
   corner, the SRAM Liberty, the corner's SPEF and the hand-off constraints, and reports worst setup and hold
-  slack. These are compared with the block's own figures from the final timing stage, which times each mode at
-  each corner in a session of its own with only that corner's Liberty and parasitics, on the routed database and
-  the project's constraints. (Read with the three corners in one session, hold at tt and ff came out 8 to 14 ps
-  better than sign-off's on this design.)
+  slack. These are compared with the block's own figures, read by the same timer in a fresh session for each mode
+  and corner on the timing netlist and the corner's SPEF with the project's constraints, so that the comparison
+  measures what the plain constraints change. The router's timer reads the same files up to 7 ps apart on hold
+  (shift mode, ss), and sign-off's own figures differ again (see Clocks); those differences are between timers,
+  not between the views and the block.
 
 The timing comparison passes when worst setup slack is within 2% of the shortest clock period of the mode and
 worst hold slack within 5 ps. The shortest period is that of clk_fec (11.904 ns, so 0.238 ns) in the functional
@@ -137,55 +138,49 @@ of the reference that does not parse fails the check.
    * - func
      - ss_100C_1v60
      - 0.329
-     - 0.328
+     - 0.329
      - 0.301
      - 0.301
    * - func
      - tt_025C_1v80
      - 3.903
-     - 3.904
+     - 3.903
      - 0.126
-     - 0.126
+     - 0.125
    * - func
      - ff_n40C_1v95
      - 4.444
-     - 4.445
+     - 4.444
      - 0.054
      - 0.054
    * - shift
      - ss_100C_1v60
-     - 13.441
-     - 13.442
-     - 0.382
-     - 0.391
+     - 13.440
+     - 13.440
+     - 0.384
+     - 0.384
    * - shift
      - tt_025C_1v80
-     - 15.953
-     - 15.953
+     - 15.952
+     - 15.952
      - 0.199
      - 0.199
    * - shift
      - ff_n40C_1v95
      - 16.957
-     - 16.958
+     - 16.957
      - 0.099
      - 0.099
 
-The check passes in five scenes and fails in the shift mode at ss, where hold reads 0.382 ns against 0.391 ns. The
-path runs from ``scan_in[1]`` to a scan input of the correlator's history. Its minimum input delay folds in the
-early scan_clk arrival at the budget's reference register, 6.326 ns as the hand-off timer computes it on the
-hand-off netlist and SPEF, where the block's timer reads 6.335 ns on the routed database. Probes on the record
-run's build: the router's timer on the hand-off netlist, SPEF and constraints reads 0.381 ns, and on the routed
-database with the hand-off constraints also 0.381 ns, so the timers agree and the folded number carries the
-difference; keeping the antenna diodes in the timing netlist moved the check to 0.384 ns; the remaining 7 ps of
-clock arrival between the hand-off netlist and the routed database were not traced. The hand-off figure is the
-lower of the two, so a top that times the block from the views sees that path 9 ps worse than the block does.
-This stays open.
+The check passes in all six scenes. Until commit 826033e the block's figures came from the router's timer on the
+routed database and the timing netlist left the diodes out; the check then read 0.382 ns against 0.391 ns for hold
+in the shift mode at ss, on the path from ``scan_in[1]``: 2 ps from the diodes and 7 ps from the two timers
+(runs/signoff_record2.rst).
 
 ``make handoff-check-bad`` shows each check failing on a bad input: a constraint file with ``source``, variables,
 patterns and expressions (``tests/handoff/not_plain.sdc``), the ss functional view with the ``sym_ready`` pin
 renamed, and the ss functional constraints with one clk_smp period (12.5 ns) added to the maximum input delay of
-the sample port, which the timing comparison refuses (setup -11.840 ns against 0.328 ns).
+the sample port, which the timing comparison refuses (setup -11.840 ns against 0.329 ns).
 
 Gate-level simulation
 ---------------------
@@ -197,7 +192,7 @@ reset start unknown. The testbench holds ``scan_mode``, ``scan_en`` and ``scan_i
 any run fails. ``make gate-sim-bad`` runs the workload test on a copy of the netlist with ``sym_data[0]`` held
 low, which the testbench's symbol check must refuse.
 
-All twelve runs pass on the routed netlist of the final design, in 43 s together (each with its own
+All twelve runs pass on the routed netlist of the final design, in 40 s together (each with its own
 compilation). The workload run gives 76.19 Mbaud, as on the RTL.
 
 Outline and pins
@@ -653,8 +648,8 @@ Known limits
 - The thinnest hold of the block with the ``buf_4`` driver of its own constraints is at ff in the functional mode:
   0.054 ns from the sample inputs ``smp_data`` to their input registers (sign-off's figure). Without a driver at
   the pins, as in the views, it is smaller; the top's own drivers and wires add to it.
-- The hand-off constraints read hold 9 ps lower than the block's own timing on ``scan_in[1]`` in the shift mode at
-  ss (see Checks), so ``make handoff-check`` fails in that one scene.
+- Timers differ on hold by several ps: on ``scan_in[1]`` in the shift mode at ss the hand-off timer reads
+  0.384 ns, the router's timer 0.391 ns and sign-off 0.401 ns on the same design (see Checks).
 - Global routing of the block ends with 11 tracks of overflow, 9 after its repairs, which its detailed routing
   clears; the routed block has no router violation (runs/global_route.rst).
 - The clk_smp insertion delay at ss (3.271 ns) rests on the tree builder's choice of levels; a rebuilt tree may

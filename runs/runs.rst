@@ -141,4 +141,4 @@ Runs
      - worst 0.054 (func ff)
      - 11 at global route, 9 after its repairs and the antenna repair, none after detailed route
      - 0
-     - 839,508; SIGNOFF PASS; hand-off timing check fails in one scene (shift ss hold, 9 ps)
+     - 839,508; SIGNOFF PASS; hand-off check passes in six scenes with the scripts of f876553

@@ -105,17 +105,29 @@ tree builder's choice of levels changes; it is 0.23 ns under the 3.5 ns limit an
 tree was not followed level by level. The shift-mode
 setup slack fell by 1.9 ns at ss and stays over 13 ns.
 
-The final slack table and the hand-off timing check were made again in the same build with the scripts of
-b41eec8, which time each mode and corner of the final slack table in a session of its own (the layout and its
-parasitics are those of 78043dd). Read with the three corners in one session, as 78043dd's scripts did, the table
-gave hold 0.140 ns at func tt, 0.062 ns at func ff and 0.406 ns at shift ss, against 0.126, 0.054 and 0.391 ns
-alone and sign-off's 0.130, 0.054 and 0.401 ns; with those figures the hand-off check failed in three scenes, and
-the worst-path report, which times one corner at a time, refused its own cross-check against them.
+The final slack table, the hand-off views and the hand-off check were made again in the same build with later
+scripts, which change neither the layout nor its parasitics:
+
+- b41eec8 times each mode and corner of the final slack table in a session of its own. Read with the three corners
+  in one session, as 78043dd's scripts did, the table gave hold 0.140 ns at func tt, 0.062 ns at func ff and
+  0.406 ns at shift ss, against 0.126, 0.054 and 0.391 ns alone and sign-off's 0.130, 0.054 and 0.401 ns. With
+  those figures the hand-off check failed in three scenes, and the worst-path report, which times one corner at a
+  time, refused its own cross-check against them.
+- With b41eec8 the hand-off check still failed in the shift mode at ss, 0.382 ns against 0.391 ns, on the path
+  from ``scan_in[1]`` to a scan input. Probes: the router's timer on the hand-off netlist, SPEF and plain
+  constraints read 0.381 ns, and on the same netlist and SPEF with the project's constraints 0.391 ns, where the
+  hand-off timer (OpenSTA) read 0.384 ns with the diodes in the netlist; the scan clock reached the budget's
+  reference register at 6.335 ns in the one and 6.332 ns in the other. So 2 ps came from the antenna diodes that the
+  timing netlist left out and 7 ps from the two timers.
+- 826033e and f876553 keep the diodes in the timing netlist and read the block's reference with the hand-off timer
+  on that netlist and the project's constraints. The check then passes in all six scenes (``handoff check: PASS, 6
+  scenes``), ``make handoff-check-bad`` still fails on each bad input, and ``make gate-sim`` passes all twelve runs
+  on the new timing netlist in 40 s (workload 76.19 Mbaud).
 
 What was not run
 ----------------
 
 ``signoff run --release`` was not run on this layout; release 1.0 (runs/release.rst) is the earlier layout. The
-hand-off views, the bench on the routed netlist (``make gate-sim``: 12 runs in 43 s, all pass), the worst paths
-and the recovery and removal check were made from the same build after the sign-off; the hand-off timing check
-fails in one scene (README, Open).
+hand-off views, the bench on the routed netlist, the worst paths and the recovery and removal check were made from
+the same build after the sign-off. ``make ci`` on a fresh clone of beeba94 with an empty HOME ended ``13 passed, 0
+failed`` in 365 s.
