@@ -46,7 +46,7 @@ $(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/$(DESIGN_TOP).gds
 $(HANDOFF_SPEFS): $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(FINAL_DIR)/%.spef
 	$(copy_view)
 
-# netlists from the routed DEF: with supplies and physical cells for LVS, and without physical cells for timing
+# netlists from the routed DEF: with supplies and every cell for LVS, and without taps, fill and decap for timing
 # and simulation
 $(HANDOFF_DIR)/$(DESIGN_TOP).v: $(FINAL_DIR)/$(DESIGN_TOP).def flow/handoff_netlist.tcl
 	@mkdir -p $(HANDOFF_WORK)
