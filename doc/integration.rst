@@ -8,8 +8,9 @@ copies. Word formats, the register map and the behaviour at the ports are in the
 Alyssum-SYNC interface document.
 
 All figures below are from the record run of commit 78043dd (runs/signoff_record2.rst) and the hand-off views
-made from the same build. Release 1.0 (commit 881c206, runs/release.rst) has the earlier layout, with other pin
-positions on the north edge and other figures; this layout has had no release run.
+made from the same build with the scripts of f876553. Release 1.1 (commit 826898f, runs/release.rst) has this
+layout and its release run gave the same figures. Release 1.0 (commit 881c206) had the earlier layout, with other
+pin positions on the north edge.
 
 Views
 -----

@@ -1,5 +1,61 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 826898f, the layout of the second round of the global-route work. A fresh clone of it with
+an empty build folder ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in 31 minutes: synthesis, the layout
+to GDS, the whole sign-off with the release bars, and the project's own checks. Nothing stands in
+``signoff/pending``.
+
+::
+
+    PASS  slack        45 of 45 items passed, 269 s
+    PASS  ir           2 of 2 items passed, 551 s
+    PASS  lvs          11 of 11 items passed, 892 s
+    PASS  drc          3 of 3 items passed, 1545 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS alyssum_sync: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record check compared the main figures with runs/signoff.csv, which the record run of 78043dd wrote
+(runs/signoff_record2.rst); the layout stages of 826898f are those of 78043dd, and the global route, the
+clock report and the final slack table came out the same (11 and 9 tracks of overflow; clk_smp 3.271 ns at ss;
+hold 0.054 ns at func ff).
+
+The project's own checks after it:
+
+::
+
+    ss_100C_1v60  clk_smp   11038     3.271     3.079     3.437     0.359 pass
+    ss_100C_1v60  clk_fec     343     1.259     1.191     1.270     0.080 pass
+    ss_100C_1v60  clk_ahb      99     1.214     1.099     1.259     0.160 pass
+    ss_100C_1v60  hold buffers 471 cells, 3388.2 um2 of 839507.7 um2 standard cells, 0.40% pass
+    reset-x: PASS, 4825 output samples known, 400 clk_smp cycles after the last release
+    scan chains: PASS, 8 chains, 11462 flops, 6 lockup latches, lengths 1432 1433 1433 1433 1432 1433 1433 1433
+    scan-shift: PASS, 8 chains, 11462 flops, 1945 shifts at 40.0 ns
+    loop-latency: PASS, 7 register stages from resampler output to lane offset (limit 8)
+    reset-timing: PASS recovery and removal from rst_ahb_n met in func at ss, tt and ff
+    flow check: PASS, every endpoint constrained in its mode
+    floorplan check: passed
+
+The hand-off views, their checks, the bench on the routed netlist and the worst-path report were made on the record
+run's build with the scripts of f876553, which 826898f holds: ``make handoff``, ``make handoff-check`` (six scenes
+within 1 ps of setup and 1 ps of hold), ``make handoff-check-bad`` (all three checks failed as they must), ``make
+gate-sim`` (12 runs pass in 40 s, 76.19 Mbaud), ``make gate-sim-bad`` (fails as it must), ``make
+scan-shift-routed-bad`` (five broken inputs fail) and ``make worst-paths``. ``make ci`` on a fresh clone of
+826898f with an empty HOME ended ``13 passed, 0 failed`` in 349 s.
+
+Against release 1.0 the top sees new positions of the AHB and descriptor pins on the north edge (doc/integration.rst,
+Outline and pins), met4 straps 55.2 um apart in the abstract, and the timing netlist with the antenna diodes kept.
+
+Open at the release, as the README lists: 9 tracks of global-route overflow after the repairs
+(runs/global_route.rst), clk_smp insertion of 3.271 ns against the 3.2 ns aimed at (within the 3.5 ns limit), three
+surviving mutants that no port can show (runs/mutants.rst), and the SRAM figures that rest on typical-only views.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 881c206. A fresh clone of it with an empty build folder ran ``make signoff THREADS=8
 SIGNOFF_FLAGS=--release`` in 41 minutes: synthesis, the layout to GDS, the whole sign-off with the release bars,

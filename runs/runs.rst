@@ -142,3 +142,11 @@ Runs
      - 11 at global route, 9 after its repairs and the antenna repair, none after detailed route
      - 0
      - 839,508; SIGNOFF PASS; hand-off check passes in six scenes with the scripts of f876553
+   * - `release <release.rst>`_ (1.1)
+     - whole sign-off of 826898f from a fresh clone, with --release
+     - func ss 0.444, tt 3.935, ff 4.423; shift ss 13.364
+     - 0.00
+     - worst 0.054 (func ff)
+     - 11 at global route, 9 after its repairs and the antenna repair, none after detailed route
+     - 0
+     - 839,508; SIGNOFF PASS, release 1.1

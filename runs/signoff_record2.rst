@@ -127,7 +127,7 @@ scripts, which change neither the layout nor its parasitics:
 What was not run
 ----------------
 
-``signoff run --release`` was not run on this layout; release 1.0 (runs/release.rst) is the earlier layout. The
+``signoff run --release`` was run on commit 826898f, release 1.1 (runs/release.rst), with the same figures. The
 hand-off views, the bench on the routed netlist, the worst paths and the recovery and removal check were made from
 the same build after the sign-off. ``make ci`` on a fresh clone of beeba94 with an empty HOME ended ``13 passed, 0
 failed`` in 365 s.
