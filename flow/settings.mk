@@ -40,14 +40,18 @@ export CTS_INVERTERS := sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky1
 export CTS_SINK_SLEW := 0.2
 
 # placement
-# the placer raises this to the uniform density of the free rows (0.62 with the padding below), so the cells
-# spread evenly over the core less macros, halos and the soft blockages
+# the placer raises this to the uniform density of the free rows (0.62 with the padding below), and its
+# routability passes raise it further (about 0.72) as cells swell in the crowded places
 export PLACE_DENSITY := 0.55
 # sites kept free beside each cell; the correlator's cells, whose adder trees and sample history set the
 # routing demand in the west of the middle band, keep two
 export PLACE_PADDING := 1
 export PLACE_WIDE_CELLS := u_corr_mf.*
 export PLACE_WIDE_PADDING := 2
+# routability-driven placement: share of the routing capacity that the estimate may reach before cells swell, and
+# the density up to which the rest may then be packed
+export PLACE_ROUTABILITY_TARGET := 0.75
+export PLACE_ROUTABILITY_MAX_DENSITY := 0.80
 
 # tie cells stand this far from their loads, which keeps repair from merging them
 export TIE_SEPARATION := 1
