@@ -13,6 +13,10 @@ export CTS_MAX_SKEW := 0.25
 # the plan's local skew on logic-free hops, reported by the clock script
 export LOCAL_SKEW_LIMIT := 0.1
 
+# SRAM clock pins and lockup latches this far ahead of their clock's mean arrival get a buffer of their own
+export CLOCK_EARLY_LIMIT := 0.10
+export CLOCK_BALANCE_CELL := sky130_fd_sc_hd__clkbuf_4
+
 # scan_clk to the three muxes; the delay cell adds about 0.3 ns at the slow corner
 export SCAN_CLOCK_BALANCE := 0.15
 export SCAN_CLOCK_DELAY_CELL := sky130_fd_sc_hd__clkdlybuf4s25_2

@@ -48,6 +48,9 @@ foreach bterm [$block getBTerms] {
         $net setDoNotTouch 1
     }
 }
+source flow/clock_nets.tcl
+source flow/clock_balance.tcl
+
 lift_scan_enable
 # the margins leave room for what rerouting the touched nets adds: without them a repair buffer driving an antenna
 # diode came out at 0.88 ns of slew against the 0.75 ns bound
@@ -74,6 +77,7 @@ while {1} {
         break
     }
     if {$round > $::env(ECO_ROUNDS)} {
+        report_check_types -max_slew -max_capacitance -violators
         error "eco: slew or load violations remain after [expr {$round - 1}] rounds"
     }
     global_route -start_incremental
