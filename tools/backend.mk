@@ -23,7 +23,7 @@ $(FLOW_DIR)/global_route/global_route.inputs: $(FLOW_DIR)/cts_repair/cts_repair.
 $(FLOW_DIR)/antenna/antenna.inputs: $(FLOW_DIR)/global_route/global_route.odb flow/antenna.tcl flow/antenna_model.tcl $(BACKEND_COMMON)
 $(FLOW_DIR)/detail_route/detail_route.inputs: $(FLOW_DIR)/antenna/antenna.odb flow/detail_route.tcl $(BACKEND_COMMON)
 $(FLOW_DIR)/eco/eco.inputs: $(FLOW_DIR)/detail_route/detail_route.odb flow/eco.tcl flow/hold.tcl flow/scan_enable.tcl \
-    flow/slack.tcl $(BACKEND_COMMON)
+    flow/slack.tcl flow/clock_nets.tcl flow/clock_balance.tcl $(BACKEND_COMMON)
 $(FLOW_DIR)/fill/fill.inputs: $(FLOW_DIR)/eco/eco.odb flow/fill.tcl $(BACKEND_COMMON)
 
 # each stage restarts when one of its own settings changes
@@ -35,7 +35,7 @@ $(FLOW_DIR)/global_route/global_route.inputs: private STAMP_WORDS = $(ROUTE_LAYE
     $(MACRO_ANTENNA_GATE_AREA) $(ANTENNA_DIODE) $(ANTENNA_MARGIN)
 $(FLOW_DIR)/antenna/antenna.inputs: private STAMP_WORDS = $(MACRO_ANTENNA_GATE_AREA)
 $(FLOW_DIR)/detail_route/detail_route.inputs: private STAMP_WORDS = $(ROUTE_ITERATIONS)
-$(FLOW_DIR)/eco/eco.inputs: private STAMP_WORDS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ROUNDS) $(PORT_BUFFER_CELL) $(ROUTE_ITERATIONS) $(EXTRACTION_RULES_DIR)
+$(FLOW_DIR)/eco/eco.inputs: private STAMP_WORDS = $(CLOCK_EARLY_LIMIT) $(CLOCK_BALANCE_CELL) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ROUNDS) $(PORT_BUFFER_CELL) $(ROUTE_ITERATIONS) $(EXTRACTION_RULES_DIR)
 $(FLOW_DIR)/fill/fill.inputs: private STAMP_WORDS = $(FILL_CELLS)
 $(FINAL_DIR)/final.inputs: private STAMP_WORDS = $(EXTRACTION_RULES_DIR)
 
