@@ -1,15 +1,15 @@
 name,figure,value
 alyssum_sync,bench_burst_mbaud,76.19
-alyssum_sync,cell_area_um2,839508
+alyssum_sync,cell_area_um2,857287
 alyssum_sync,core_area_um2,3.06447e+06
 alyssum_sync,die_area_um2,3.29676e+06
 alyssum_sync,excepted_endpoints,2702
 alyssum_sync,exceptions,20
-alyssum_sync,hold_slack_ns,0.054157
+alyssum_sync,hold_slack_ns,0.037728
 alyssum_sync,max_delays_ns,64.404
 alyssum_sync,period_ns,12.5
-alyssum_sync,power_mw,91.8598
-alyssum_sync,setup_slack_ns,0.443605
+alyssum_sync,power_mw,92.5192
+alyssum_sync,setup_slack_ns,0.427021
 alyssum_sync,synth_cells,58529
 alyssum_sync,timed_endpoints,49242
-alyssum_sync,wire_length_um,3.59528e+06
+alyssum_sync,wire_length_um,3.61133e+06
