@@ -79,7 +79,7 @@ plusargs (see tb/), flow runs by their record in runs/.
      - serious
      - Floorplan redrawn with real sizes, 60 um channels, regions at most 60% dense.
      - runs/first_placement.rst (utilization, macro spacing) and runs/global_route.rst (overflow of the routed
-       runs: 9 tracks after the repairs on the record run of 78043dd, not yet none)
+       runs: 6 tracks after the repairs on the record run of c1f3f64, not yet none)
    * - R11
      - The cell estimate took one cell per full adder, and only the filter scales with L, so 37,000 cells might not
        be reachable for L in 24 to 32.

@@ -7,10 +7,10 @@ and FEC decoder to the east. This note gives what the chip integrator needs to p
 copies. Word formats, the register map and the behaviour at the ports are in the specification and in the
 Alyssum-SYNC interface document.
 
-All figures below are from the record run of commit 78043dd (runs/signoff_record2.rst) and the hand-off views
-made from the same build with the scripts of f876553. Release 1.1 (commit 826898f, runs/release.rst) has this
-layout and its release run gave the same figures. Release 1.0 (commit 881c206) had the earlier layout, with other
-pin positions on the north edge.
+All figures below are from the record run of commit c1f3f64 (runs/signoff_record3.rst) and the hand-off views
+made from the same build. Release 1.2 (commit c999f53, runs/release.rst) has this layout. Releases 1.1 (commit
+826898f) and 1.0 (commit 881c206) had earlier layouts with the same outline; 1.0 also had other pin positions on the
+north edge.
 
 Views
 -----
@@ -71,7 +71,7 @@ SPEF, and needs nothing else. The reasons for the exceptions are given beside th
 (``constraints/crossings.sdc``, ``resets.sdc``, ``other_mode.sdc`` and ``scan_hops.sdc``).
 
 The port budgets of the block count from the mean clock arrival at its registers (see Clocks). That arrival
-differs by corner, clk_smp by 1.9 ns between ss and ff, so each mode has one file for each corner. Each file is
+differs by corner, clk_smp by about 2 ns between ss and ff, so each mode has one file for each corner. Each file is
 written by a timer that loads the routed design with that corner's Liberty and parasitics and reads the project's
 constraints of the mode. The project's constraints give every port delay against the clock pin of the register
 nearest the mean arrival. The timer counts such a delay from that pin's late arrival for a maximum delay and from
@@ -89,23 +89,23 @@ capturing edges alike.
      - clk_ahb
      - scan_clk (shift mode)
    * - ss_100C_1v60
-     - 3.105, 3.434
-     - 1.196, 1.323
-     - 1.154, 1.278
-     - 6.326, 6.994
+     - 3.005, 3.323
+     - 1.149, 1.271
+     - 1.107, 1.225
+     - 6.035, 6.673
    * - tt_025C_1v80
-     - 1.719, 1.900
-     - 0.660, 0.730
-     - 0.632, 0.699
-     - 3.437, 3.799
+     - 1.664, 1.840
+     - 0.639, 0.707
+     - 0.611, 0.676
+     - 3.293, 3.640
    * - ff_n40C_1v95
-     - 1.150, 1.271
-     - 0.446, 0.493
-     - 0.421, 0.466
-     - 2.259, 2.497
+     - 1.116, 1.234
+     - 0.432, 0.478
+     - 0.413, 0.457
+     - 2.177, 2.406
 
-For example, the sample inputs at ss get ``set_input_delay -max`` 5.0 + 3.434 = 8.434 ns, and ``sym_data`` at
-ss gets ``set_output_delay -max`` 5.4 - 1.323 = 4.077 ns.
+For example, the sample inputs at ss get ``set_input_delay -max`` 5.0 + 3.323 = 8.323 ns, and ``sym_data`` at
+ss gets ``set_output_delay -max`` 5.4 - 1.271 = 4.129 ns.
 
 Checks
 ------
@@ -138,50 +138,50 @@ of the reference that does not parse fails the check.
      - hold, block
    * - func
      - ss_100C_1v60
-     - 0.329
-     - 0.329
-     - 0.301
-     - 0.301
+     - 0.272
+     - 0.272
+     - 0.260
+     - 0.260
    * - func
      - tt_025C_1v80
-     - 3.903
-     - 3.903
-     - 0.126
-     - 0.125
+     - 4.009
+     - 4.008
+     - 0.095
+     - 0.095
    * - func
      - ff_n40C_1v95
-     - 4.444
-     - 4.444
-     - 0.054
-     - 0.054
+     - 4.451
+     - 4.451
+     - 0.029
+     - 0.029
    * - shift
      - ss_100C_1v60
-     - 13.440
-     - 13.440
-     - 0.384
-     - 0.384
+     - 13.341
+     - 13.341
+     - 0.369
+     - 0.369
    * - shift
      - tt_025C_1v80
-     - 15.952
-     - 15.952
-     - 0.199
-     - 0.199
+     - 15.876
+     - 15.876
+     - 0.191
+     - 0.191
    * - shift
      - ff_n40C_1v95
-     - 16.957
-     - 16.957
-     - 0.099
-     - 0.099
+     - 16.913
+     - 16.913
+     - 0.102
+     - 0.102
 
 The check passes in all six scenes. Until commit 826033e the block's figures came from the router's timer on the
-routed database and the timing netlist left the diodes out; the check then read 0.382 ns against 0.391 ns for hold
-in the shift mode at ss, on the path from ``scan_in[1]``: 2 ps from the diodes and 7 ps from the two timers
-(runs/signoff_record2.rst).
+routed database and the timing netlist left the diodes out; on the layout of 78043dd the check then read 0.382 ns
+against 0.391 ns for hold in the shift mode at ss, on the path from ``scan_in[1]``: 2 ps from the diodes and 7 ps
+from the two timers (runs/signoff_record2.rst).
 
 ``make handoff-check-bad`` shows each check failing on a bad input: a constraint file with ``source``, variables,
 patterns and expressions (``tests/handoff/not_plain.sdc``), the ss functional view with the ``sym_ready`` pin
 renamed, and the ss functional constraints with one clk_smp period (12.5 ns) added to the maximum input delay of
-the sample port, which the timing comparison refuses (setup -11.840 ns against 0.329 ns).
+the sample port, which the timing comparison refuses (setup -11.062 ns against 0.272 ns).
 
 Gate-level simulation
 ---------------------
@@ -193,7 +193,7 @@ reset start unknown. The testbench holds ``scan_mode``, ``scan_en`` and ``scan_i
 any run fails. ``make gate-sim-bad`` runs the workload test on a copy of the netlist with ``sym_data[0]`` held
 low, which the testbench's symbol check must refuse.
 
-All twelve runs pass on the routed netlist of the final design, in 40 s together (each with its own
+All twelve runs pass on the routed netlist of the final design, in 38 s together (each with its own
 compilation). The workload run gives 76.19 Mbaud, as on the RTL.
 
 Outline and pins
@@ -289,8 +289,8 @@ it crosses (runs/global_route.rst).
 
 The specification's static IR-drop limit of 2% per rail is shared between the block and the top, since their
 drops add. The block's own drop, with each SRAM at 4 mW and the workload's activity, fed at its met5 pin shapes, is
-0.11% (1.95 mV of 1.8 V) on VPWR and 0.07% (1.20 mV) on VGND. The top may therefore add up to 1.89% (34.0 mV) on
-VPWR and 1.93% (34.8 mV) on VGND, measured at the block's met5 pins, with each copy's SRAMs counted at 4 mW in its
+0.07% (1.29 mV of 1.8 V) on VPWR and 0.05% (0.86 mV) on VGND. The top may therefore add up to 1.93% (34.7 mV) on
+VPWR and 1.95% (35.1 mV) on VGND, measured at the block's met5 pins, with each copy's SRAMs counted at 4 mW in its
 own analysis.
 
 Clocks
@@ -339,17 +339,17 @@ measured from the clock pin with a ``sky130_fd_sc_hd__buf_4`` driving it, on the
      - clk_fec insertion, skew (ns)
      - clk_ahb insertion, skew (ns)
    * - ss_100C_1v60
-     - 3.271, 0.359
-     - 1.259, 0.080
-     - 1.214, 0.160
+     - 3.165, 0.348
+     - 1.210, 0.102
+     - 1.167, 0.101
    * - tt_025C_1v80
-     - 1.810, 0.183
-     - 0.695, 0.052
-     - 0.663, 0.095
+     - 1.752, 0.192
+     - 0.672, 0.061
+     - 0.642, 0.058
    * - ff_n40C_1v95
-     - 1.211, 0.112
-     - 0.469, 0.042
-     - 0.442, 0.066
+     - 1.175, 0.138
+     - 0.455, 0.047
+     - 0.432, 0.040
 
 The timing views carry the latency of the minimum and maximum clock tree path of each clock pin, measured from the
 pin without a driver.
@@ -366,28 +366,28 @@ constraints (``build/handoff/report.txt`` repeats it from the final reports):
      - shift setup (ns)
      - shift hold (ns)
    * - ss_100C_1v60
-     - 0.328
-     - 0.301
-     - 13.442
-     - 0.391
+     - 0.272
+     - 0.261
+     - 13.344
+     - 0.369
    * - tt_025C_1v80
-     - 3.904
-     - 0.126
-     - 15.953
-     - 0.199
+     - 4.009
+     - 0.096
+     - 15.877
+     - 0.192
    * - ff_n40C_1v95
-     - 4.445
-     - 0.054
-     - 16.958
-     - 0.099
+     - 4.451
+     - 0.029
+     - 16.915
+     - 0.102
 
 The sign-off command's own figures on the same design, from its port budgets at the mean clock arrival, are
-setup 0.444 / 3.935 / 4.423 ns and hold 0.310 / 0.130 / 0.054 ns in the functional mode, and setup 13.364 /
-15.876 / 16.900 ns and hold 0.401 / 0.194 / 0.100 ns in the shift mode (ss / tt / ff). The worst functional setup
-path lies inside the carrier loop, and the thinnest hold margin at ff is at the sample input registers
+setup 0.427 / 3.968 / 4.422 ns and hold 0.279 / 0.110 / 0.038 ns in the functional mode, and setup 13.215 /
+15.778 / 16.848 ns and hold 0.354 / 0.183 / 0.095 ns in the shift mode (ss / tt / ff). The worst functional setup
+path lies inside the carrier loop, and the thinnest hold margin at ff is at the descriptor input registers
 (runs/worst_paths.rst).
 
-Hold repair added 471 cells of 3,388.2 um2, 0.40% of the 839,508 um2 of standard cells in the final netlist.
+Hold repair added 469 cells of 3,363.2 um2, 0.39% of the 857,287 um2 of standard cells in the final netlist.
 
 Port budgets. The neighbours launch and capture at the ports with matched latency. The block's input and output
 delays are therefore counted from the mean clock arrival at its registers, not from the edge at the clock pin
@@ -468,7 +468,7 @@ Scan
 Scan is full scan with muxed scan flip-flops (the kit's ``sdfxtp``, ``sdfrtp`` and ``sdfstp`` cells) in eight
 chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` and starts and ends on clk_smp registers. The chains are
 stitched by location after the first global placement, and no later stage reorders them. Figures in this section
-are from the record run of commit 78043dd.
+are from the record run of commit c1f3f64.
 
 Shift
 ~~~~~
@@ -537,12 +537,12 @@ shifts (57.3 us at 25 MHz). Flip-flops are counted from ``scan_in``.
      -
    * - 5
      - 1,433
-     - clk_smp 1 to 703, clk_ahb 704 to 729, clk_smp 730 to 1,433
-     - ``scan_lockup_5_0`` after 703, ``scan_lockup_5_1`` after 729
+     - clk_smp 1 to 701, clk_ahb 702 to 731, clk_smp 732 to 1,433
+     - ``scan_lockup_5_0`` after 701, ``scan_lockup_5_1`` after 731
    * - 6
      - 1,433
-     - clk_smp 1 to 681, clk_ahb 682 to 752, clk_smp 753 to 1,433
-     - ``scan_lockup_6_2`` after 681, ``scan_lockup_6_3`` after 752
+     - clk_smp 1 to 683, clk_ahb 684 to 750, clk_smp 751 to 1,433
+     - ``scan_lockup_6_2`` after 683, ``scan_lockup_6_3`` after 750
    * - 7
      - 1,433
      - clk_smp 1 to 546, clk_fec 547 to 886, clk_smp 887 to 1,433
@@ -594,7 +594,7 @@ pattern is shifted into every chain at 25 MHz with the pin values above, and eve
 the bit driven exactly one chain length earlier. Before each of the last 16 shifts every described flip-flop is also
 read, and it must hold the bit that its position in the description gives. ``make scan-shift`` does the same on the
 placed netlist with a description of the placed database, whose chains list the same flip-flops in the same order. All
-runs in the table are of 78043dd.
+runs in the table are of c1f3f64.
 
 .. list-table::
    :header-rows: 1
@@ -647,12 +647,15 @@ Known limits
   the crossing bounds into registers inside the block and the bound on ``scan_out``, so the model can only be
   tighter than the block.
 - The thinnest hold of the block with the ``buf_4`` driver of its own constraints is at ff in the functional mode:
-  0.054 ns from the sample inputs ``smp_data`` to their input registers (sign-off's figure). Without a driver at
+  0.038 ns from the descriptor input ``desc_data[21]`` to its input register (sign-off's figure). Without a driver at
   the pins, as in the views, it is smaller; the top's own drivers and wires add to it.
-- Timers differ on hold by several ps: on ``scan_in[1]`` in the shift mode at ss the hand-off timer reads
-  0.384 ns, the router's timer 0.391 ns and sign-off 0.401 ns on the same design (see Checks).
-- Global routing of the block ends with 11 tracks of overflow, 9 after its repairs, which its detailed routing
+- Timers differ on hold by several ps: on the layout of 78043dd, on ``scan_in[1]`` in the shift mode at ss, the
+  hand-off timer read 0.384 ns, the router's timer 0.391 ns and sign-off 0.401 ns (see Checks). On this layout
+  sign-off's worst hold in the shift mode at ss is 0.354 ns, into FIFO lo's ``web0``, an SRAM pin whose hold rests
+  on the typical-only view, where the flow's and the hand-off timer's worst is 0.369 ns.
+- Global routing of the block ends with 9 tracks of overflow, 6 after its repairs, which its detailed routing
   clears; the routed block has no router violation (runs/global_route.rst).
-- The clk_smp insertion delay at ss (3.271 ns) rests on the tree builder's choice of levels; a rebuilt tree may
-  read about 0.24 ns more or less (runs/clock_latency.rst).
+- The clk_smp insertion delay at ss (3.165 ns) rests on the tree builder's choice of levels; a rebuilt tree may
+  read about 0.24 ns more or less. Its skew rests on the clock buffers that the routed-design repair puts before
+  early SRAM clock pins and lockup latches (runs/clock_latency.rst).
 - The met5 and met4 power straps end about 30 um inside the outline (see Power).

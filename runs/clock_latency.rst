@@ -101,3 +101,68 @@ missed by 0.07 ns and the specification's 3.5 ns is met with 0.23 ns left. The t
 level by level, and no tree setting was tried on it: any change at the tree stage or before it draws the placement
 of the repairs anew, which moves the global-route overflow by more than most changes do (runs/global_route.rst). The hold buffers are 0.40% of the
 standard-cell area.
+
+Third layout
+------------
+
+The third round of the global-route work placed the cells with the routability passes on (runs/global_route.rst).
+On its layout (commit 915979f) the tree gave 3.165 ns at ss, under the 3.2 ns aimed at, but the skew rose to
+0.509 ns. One sink set it: the PN table's ``clk0`` came 0.27 ns before the mean of clk_smp's 11,038 sinks and
+0.19 ns before the next one. The early sinks were all of one kind, SRAM clock pins and lockup latches, each alone
+on a short branch of the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink
+     - arrival at ss (ns)
+     - before the mean (ns)
+   * - ``u_pn_table.u_sram/clk0``
+     - 2.890
+     - 0.275
+   * - ``scan_lockup_5_0/GATE_N``
+     - 2.984
+     - 0.181
+   * - ``scan_lockup_7_4/GATE_N``
+     - 3.009
+     - 0.156
+   * - ``u_pn_table.u_sram/clk1``
+     - 3.029
+     - 0.136
+   * - ``u_replay_hi.u_sram/clk0``
+     - 3.035
+     - 0.130
+
+The routed-design repair stage now measures each SRAM clock pin and lockup latch on the extracted wires at ss and
+puts a ``clkbuf_4`` beside any that arrives more than 0.10 ns before the mean of its clock
+(``flow/clock_balance.tcl``, ``CLOCK_EARLY_LIMIT``). A ``clkbuf_1`` was tried first and left 1.28 ns of slew at
+replay lo's ``clk0``, which the stage's slew check stopped on. The paths at these pins had room: setup into the
+SRAMs 7.8 ns or more and out of them 3.4 ns or more at ss, hold into the PN table 0.23 ns at ff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 78043dd
+     - 915979f
+     - c1f3f64
+   * - clk_smp insertion at ss, tt, ff (ns)
+     - 3.271, 1.810, 1.211
+     - 3.165, 1.752, 1.175
+     - 3.165, 1.752, 1.175
+   * - clk_smp skew at ss (ns)
+     - 0.359
+     - 0.509
+     - 0.348
+   * - clock buffers added by the routed-design repair
+     - none
+     - none
+     - 8 (six SRAM pins, two lockup latches)
+   * - hold buffers
+     - 0.40%
+     - 0.39%
+     - 0.39%
+
+The figures of c1f3f64 are those of its record run (runs/signoff_record3.rst). Its earliest sinks are now the PN
+table's port registers on one leaf and its latest are history registers of the correlator's Q half, so the skew of
+0.348 ns is that of the register tree itself.

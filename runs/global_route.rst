@@ -400,10 +400,10 @@ Second round: changes
   table's corner for 0.2 mm between its pins (1.10 ns of slew against 0.75); on the same routed database the new
   stage needed two further rounds and left none.
 
-Result
-------
+Second round: result
+--------------------
 
-The record run of 78043dd (runs/signoff_record2.rst), from a fresh clone, repeats draw 1 of the adopted scripts:
+The record run of 78043dd (runs/signoff_record2.rst), from a fresh clone, repeated draw 1 of these scripts:
 
 ::
 
@@ -433,16 +433,170 @@ The record run of 78043dd (runs/signoff_record2.rst), from a fresh clone, repeat
      - 3.028, 0.372
      - 3.271, 0.359
 
-The pictures ``runs/congestion.png`` and ``runs/units.png`` are of this run now. The nine tracks left lie on
-single gcell edges above replay lo, at the mouth of the channel between the replay macros, in the band under the
-PN table and at the top of the drift-FIFO hi channel.
+The nine tracks left lay on single gcell edges above replay lo, at the mouth of the channel between the replay
+macros, in the band under the PN table and at the top of the drift-FIFO hi channel.
 
+Third round: what is left
+-------------------------
+
+The trials of this round started from the same synthesized netlist and the same three placement draws, at 8
+threads. A global route alone takes under two seconds here, so the diagnostics below rerouted the saved database
+of the clock-tree repair stage, without timing weights and at 4 threads; their figures differ by a few tracks from
+the stage's own, which routes with timing weights before its repairs.
+
+- Grid. With every met4 strap of the core grid and every via of the grid taken out of the database, the three
+  draws gave 12, 13 and 22 tracks, against 9, 8 and 30 with them. The grid no longer costs routing room, and the
+  straps that stand beside the macro corners were no exception: taking out the pieces of strap within 40 um of a
+  band-side corner, 60 um along and beyond it (9 pieces, 417 vias, with every row keeping two straps of each
+  net), gave 12, 21 and 29 tracks.
+- Margin. With every layer adjustment lowered by 0.05, about 7% more capacity, the draws gave 2, 0 and 8 tracks;
+  lowered by 0.10 (met3 and met4 at none, about 15% more), none at all. The crowded places therefore lacked
+  about 15% of the room they needed, or had that much more demand than the rest.
+- Place. Over the twelve global routes of the first trials below, 40% of the overflowing tracks lay in the mouth
+  of the north-west region at the PN table's south-west corner. The rest lay at the drift table's south-east
+  corner, at the two corners of the resampler channel (replay hi's north-east and FIFO lo's north-west), and
+  among the Q half of the correlator in the band, where each track over sat beside a strap.
+- Estimate. The placer's own route estimate (``GPL-0047``) put the top 5% of gcells at 0.97 to 1.00 of the
+  horizontal capacity on every draw, with the cells spread evenly.
+
+Third round: trials
+-------------------
+
+Figures are tracks of overflow at global route and after its repairs, then setup in func at ss at global route
+in ns. Draw 1 is the flow's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - draw 1
+     - draw 2
+     - draw 3
+     - setup (draw 1)
+   * - scripts of ff9e262
+     - 11, 9
+     - 16, 11
+     - 41, 40
+     - 0.364
+   * - global route without timing weights
+     - 8, 5
+     - 11, 12
+     - 27, 26
+     - 0.336
+   * - global route of all nets again after the repairs, in place of the update
+     - 11, 17
+     - 16, 21
+     - 41, 53
+     - 0.382
+   * - cells in and around each overflowing gcell get one more site beside them, legalised, routes updated; up to
+       three rounds at each of the two routes
+     - 11 (25 after the rounds), 50
+     -
+     -
+     - 0.369
+   * - annealing after legalisation with ten times the moves (``improve_placement -effort 10``)
+     - 6, 1
+     - 55, 32
+     - 43, 32
+     - 0.430
+   * - the same with fifty times the moves
+     - 8, 5
+     - 14, 7
+     - 77, 81
+     - 0.533
+   * - routability-driven global placement, estimate target 1.0, density at most 0.70
+     - 11, 8
+     - 25, 19
+     - 36, 32
+     - 0.575
+   * - the same, target 0.85
+     - 5, 3
+     - 16, 7
+     - 31, 17
+     - 0.456
+   * - the same, target 0.85, and global route without timing weights
+     - 3, 5
+     - 12, 6
+     - 36, 20
+     - 0.402
+   * - the same, target 0.80, density at most 0.75
+     - 10, 4
+     - 3, 2
+     - 14, 9
+     - 0.260
+   * - the same, target 0.75, density at most 0.80 (adopted)
+     - 9, 6
+     - 2, 2
+     - 10, 6
+     - 0.367
+
+Routing without timing weights, the extra annealing and a second full route moved the overflow between draws
+without lowering it on all three. Spreading the cells round each overflowing gcell made it worse: the update that
+follows reroutes the moved nets in three passes only, and the rows round the spot grew crowded in turn.
+Routability-driven placement lowered it on every draw, and the more the lower the target: at 0.75 the placer
+raised its density target from 0.62 to between 0.71 and 0.73 and swelled the cells where its estimate passed the target, so
+that the top 5% of gcells fell to 0.80 to 0.85 of the capacity. The tracks left lie at macro corners only.
+
+Third round: change
+-------------------
+
+``flow/global_place.tcl`` places with the routability passes on (``-routability_driven``), with the estimate's
+target at 0.75 of the capacity (``PLACE_ROUTABILITY_TARGET``) and the density allowed up to 0.80 where cells are
+not swollen (``PLACE_ROUTABILITY_MAX_DENSITY``). The padding beside the correlator's cells, the grid, the corner
+squares and the pins are unchanged.
+
+Result
+------
+
+The record run of c1f3f64 (runs/signoff_record3.rst), from a fresh clone, repeats draw 1 of the adopted scripts
+with the clock balance of the routed-design repair (runs/clock_latency.rst), which comes after the global route:
+
+::
+
+    [INFO GRT-9010] 8 gcell edges exceed the adjusted capacity by 9 tracks; all have free tracks.
+    [INFO GRT-9010] 6 gcell edges exceed the adjusted capacity by 6 tracks; all have free tracks.
+    antenna: 85 nets left over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 78043dd
+     - c1f3f64
+   * - overflow at global route, after its repairs and the antenna repair (tracks)
+     - 11, 9
+     - 9, 6
+   * - the same scripts on placement draws 2 and 3
+     - 16, 11 and 41, 40
+     - 2, 2 and 10, 6
+   * - router violations after detailed route, antenna violations
+     - 0, 0
+     - 0, 0
+   * - setup func ss, hold func ff, sign-off (ns)
+     - 0.444, 0.054
+     - 0.427, 0.038
+   * - standard-cell area (um2), wire length (m)
+     - 839,508, 3.60
+     - 857,287, 3.61
+   * - static IR drop, worst rail
+     - 0.11%
+     - 0.07%
+   * - clk_smp insertion at ss, skew (ns)
+     - 3.271, 0.359
+     - 3.165, 0.348
+
+The swollen placement cost 17,800 um2 of cells (2.1%): 365 more buffers from the repairs, 532 more clock buffers
+and resized adders. The pictures ``runs/congestion.png`` and ``runs/units.png`` are of this run. The six tracks left
+lie on single gcell edges at four macro corners: the drift table's south-east corner, FIFO lo's north-west corner,
+replay hi's north-east corner and the PN table's south-west corner.
 
 Not met
 -------
 
-The plan's rule is still not met: 9 tracks of overflow remain after the repairs on 8 gcell edges, which detailed
-routing clears in its first passes, and the same scripts give 11 and 40 on two other placement draws. The die
-cannot grow for them under the outline goal, and the layer adjustments were not lowered, because that removes the
-reported overflow without adding room. What is left sits in single gcells with no common cause that the trials
-found: further changes of the grid, the corner squares or the macro edges gave no better result over the draws.
+The plan's rule is still not met: 6 tracks of overflow remain after the repairs on 6 gcell edges, 9 at global
+route, which detailed routing clears in its first passes. Over the three draws the worst is now 10 tracks, from 41.
+What is left sits where wires turn round the macros beside their halos, where no cell stands and the routability
+passes have nothing to swell, and the margin test above puts the shortfall of the crowded places at up to 15% of
+their capacity. The die cannot grow under the outline goal, signals stay on met1 to met4, and the layer adjustments
+were not lowered, because that removes the reported overflow without adding room. The item stays open with this
+figure.

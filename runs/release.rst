@@ -1,6 +1,60 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit c999f53, the layout of the third round of the global-route work with the clock balance of
+the routed-design repair. A fresh clone of it with an empty build folder ran ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` in 37 minutes: synthesis, the layout to GDS, the whole sign-off with the release
+bars, and the project's own checks. Nothing stands in ``signoff/pending``.
+
+::
+
+    PASS  slack        45 of 45 items passed, 326 s
+    PASS  ir           2 of 2 items passed, 675 s
+    PASS  lvs          11 of 11 items passed, 1112 s
+    PASS  drc          3 of 3 items passed, 1882 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS alyssum_sync: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record check compared the main figures with runs/signoff.csv, which the record run of c1f3f64 wrote
+(runs/signoff_record3.rst); c999f53 adds only that file to c1f3f64, and the global route, the clock report and the
+final slack table came out the same (9 and 6 tracks of overflow; clk_smp 3.165 ns at ss with a skew of 0.348 ns;
+hold 0.038 ns at func ff).
+
+The project's own checks after it:
+
+::
+
+    ss_100C_1v60  clk_smp   11038     3.165     3.052     3.400     0.348 pass
+    ss_100C_1v60  clk_fec     343     1.210     1.127     1.228     0.102 pass
+    ss_100C_1v60  clk_ahb      99     1.167     1.088     1.188     0.101 pass
+    ss_100C_1v60  hold buffers 469 cells, 3363.2 um2 of 857287.2 um2 standard cells, 0.39% pass
+    reset-x: PASS, 4825 output samples known, 400 clk_smp cycles after the last release
+    scan chains: PASS, 8 chains, 11462 flops, 6 lockup latches, lengths 1432 1433 1433 1433 1432 1433 1433 1433
+    scan-shift: PASS, 8 chains, 11462 flops, 1945 shifts at 40.0 ns
+    loop-latency: PASS, 7 register stages from resampler output to lane offset (limit 8)
+    reset-timing: PASS recovery and removal from rst_ahb_n met in func at ss, tt and ff
+    flow check: PASS, every endpoint constrained in its mode
+    floorplan check: passed
+
+The hand-off views, their checks, the bench on the routed netlist and the worst-path report were made on the
+record run's build, whose scripts are those of c999f53: ``make handoff``, ``make handoff-check`` (six scenes within
+1 ps of setup and hold), ``make handoff-check-bad`` (all three checks failed as they must), ``make gate-sim`` (12
+runs pass in 38 s, 76.19 Mbaud), ``make gate-sim-bad`` (fails as it must), ``make scan-shift-routed-bad`` (five
+broken inputs fail) and ``make worst-paths``.
+
+Against release 1.1 the top sees the same outline, pins and power grid, and a new routed layout, netlist, timing
+views and constraints: the clock arrivals folded into the port delays (doc/integration.rst, Constraints) are up to
+0.32 ns earlier. The chains keep their lengths, but the stitch follows the new placement, so their order and the
+domain segments of chains 5 and 6 changed, and the chain description must be taken again.
+
+Open at the release, as the README lists: 6 tracks of global-route overflow after the repairs
+(runs/global_route.rst), three surviving mutants that no port can show (runs/mutants.rst), and the SRAM figures that
+rest on typical-only views.
+
 Release 1.1
 -----------
 

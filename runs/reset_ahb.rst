@@ -46,6 +46,10 @@ has nine recovery and nine removal checks.
      - 5.958 / 0.928
      - 7.082 / 0.491
      - 7.495 / 0.341
+   * - routability-driven placement and clock balance (record run of c1f3f64)
+     - 6.599 / 0.732
+     - 7.352 / 0.454
+     - 7.687 / 0.303
 
 Bench
 -----

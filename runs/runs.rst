@@ -102,6 +102,22 @@ Runs
      - 11 at global route, 9 after its repairs
      - not reached
      - SIGNOFF FAIL: electrical, rst_fec_n reached a synchronizer's reset pin with no buffer between
+   * - `global_route <global_route.rst>`_ (third round)
+     - global route and antenna repair in 30 trial runs over three placement draws, and routes of saved databases
+     - 0.260 to 0.575 at global route, func ss
+     - 0.00
+     - not read at every trial
+     - from 9 / 11 / 40 (three draws of ff9e262) to 6 / 2 / 6 tracks after the repairs (915979f)
+     - not routed
+     - trials only
+   * - `clock_latency <clock_latency.rst>`_ (record run of 915979f)
+     - whole sign-off of a fresh clone with the routability-driven placement, before the clock balance
+     - func ss 0.427, tt 3.968, ff 4.422
+     - 0.00
+     - worst 0.038 (func ff)
+     - 9 at global route, 6 after its repairs and the antenna repair
+     - 0
+     - 857,227; SIGNOFF PASS; clk_smp 3.165 ns, skew 0.509 ns from the PN table's clk0
    * - `reset_ahb <reset_ahb.rst>`_
      - routed, recovery and removal of rst_ahb_n
      - as signoff_record
@@ -150,3 +166,19 @@ Runs
      - 11 at global route, 9 after its repairs and the antenna repair, none after detailed route
      - 0
      - 839,508; SIGNOFF PASS, release 1.1
+   * - `signoff_record3 <signoff_record3.rst>`_
+     - whole sign-off of c1f3f64 from a fresh clone, with --record; hand-off views and checks from the same build
+     - func ss 0.427, tt 3.968, ff 4.422; shift ss 13.215
+     - 0.00
+     - worst 0.038 (func ff)
+     - 9 at global route, 6 after its repairs and the antenna repair, none after detailed route
+     - 0
+     - 857,287; SIGNOFF PASS; clk_smp 3.165 ns, skew 0.348 ns
+   * - `release <release.rst>`_ (1.2)
+     - whole sign-off of c999f53 from a fresh clone, with --release
+     - func ss 0.427, tt 3.968, ff 4.422; shift ss 13.215
+     - 0.00
+     - worst 0.038 (func ff)
+     - 9 at global route, 6 after its repairs and the antenna repair, none after detailed route
+     - 0
+     - 857,287; SIGNOFF PASS, release 1.2

@@ -97,8 +97,8 @@ hops would have had without them is not known. Hops through inverter pairs or lo
 Later layout
 ------------
 
-``make worst-paths`` on the record run of 78043dd (runs/signoff_record2.rst), the layout of the second round of
-the global-route work, gives:
+``make worst-paths`` on the record runs of 78043dd (runs/signoff_record2.rst) and c1f3f64
+(runs/signoff_record3.rst), the layouts of the second and third rounds of the global-route work, gives:
 
 .. list-table::
    :header-rows: 1
@@ -106,23 +106,31 @@ the global-route work, gives:
    * - figure
      - ec64240
      - 78043dd
+     - c1f3f64
    * - D hops: all, across domains, direct, on a shared leaf
      - 2,952, 36, 2,550, 749 (25.7%)
      - 3,454, 39, 2,689, 868 (25.4%)
+     - 3,332, 39, 2,661, 818 (24.8%)
    * - SCD hops: all, direct, on a shared leaf
      - 11,345, 11,086, 5,086 (44.8%)
      - 11,323, 11,040, 5,324 (47.0%)
+     - 11,448, 11,253, 5,399 (47.2%)
    * - worst hold of a same-domain hop at ss, tt, ff, D / SCD (ns)
      - 0.533 / 0.528, 0.217 / 0.218, 0.102 / 0.098
      - 0.527 / 0.516, 0.227 / 0.199, 0.114 / 0.099
+     - 0.511 / 0.546, 0.225 / 0.211, 0.108 / 0.102
    * - largest local skew at ss, D / SCD (ns); hops over 0.1 ns at ss, D / SCD
      - 0.292 / 0.280; 62 / 287
      - 0.183 / 0.211; 81 / 262
+     - 0.194 / 0.227; 153 / 188
    * - hold cells on same-domain hops
      - 112 cells, 439.2 um2, 0.05%
      - 177 cells, 675.7 um2, 0.08%, all on hops apart from a shared leaf
+     - 172 cells, 653.2 um2, 0.08%, all on hops apart from a shared leaf
    * - all hold cells
      - 0.23%
      - 0.40%
+     - 0.39%
 
-The decision stands: every same-domain hop meets hold at every corner in both modes, with 0.099 ns left at ff.
+The decision stands: every same-domain hop meets hold at every corner in both modes, with 0.102 ns left at ff on
+the layout of c1f3f64.

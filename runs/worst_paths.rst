@@ -2,13 +2,13 @@ Worst paths
 ===========
 
 ``make worst-paths`` lists the ten worst setup endpoints at ss in the functional mode and the ten worst hold
-endpoints at ff in both modes on the record run of 78043dd (runs/signoff_record2.rst), one path to each endpoint,
+endpoints at ff in both modes on the record run of c1f3f64 (runs/signoff_record3.rst), one path to each endpoint,
 in one session for each mode and corner with that corner's extracted parasitics. For each path it gives the cells
 and the logic cells on it, the wire length (the Manhattan distance between successive pins), the clock latency at
 launch and capture, the units and macros it passes, and a limiter: for setup the largest of logic delay, wire and
 buffer delay, SRAM clock-to-output and skew; for hold an SRAM or port start, skew where it exceeds the hold time and
-uncertainty, else logic. Its worst figures match the flow's slack report, which now also times each corner in a
-session of its own (0.328, 0.054 and 0.099 ns). The record of ec64240's paths is in the history of this file.
+uncertainty, else logic. Its worst figures match the flow's slack report, which times each corner in a session of
+its own (0.272, 0.029 and 0.102 ns). The records of earlier layouts are in the history of this file.
 
 Setup, func, ss
 ---------------
@@ -16,23 +16,23 @@ Setup, func, ss
 ::
 
     #   slack  cells  logic  wire_um  launch  capture  limiter  startpoint -> endpoint
-    1   0.328  27     24     328      3.397   3.065    logic    u_tracker.u_carrier.sine_value[2] -> u_tracker.u_carrier.symbol_q_sin[21]
-    2   0.359  12     10     393      3.522   3.090    logic    u_corr_mf.taps[110] -> u_corr_mf.group_sum[1][0][3][8]
-    3   0.372  17     9      944      3.504   3.054    logic    u_corr_mf.taps[84] -> u_corr_mf.group_sum[0][2][2][7]
-    4   0.373  17     9      1026     3.504   3.099    logic    u_corr_mf.taps[84] -> u_corr_mf.group_sum[0][0][2][7]
-    5   0.374  13     9      527      3.417   3.150    logic    u_corr_mf.taps[18] -> u_corr_mf.group_sum[0][3][0][4]
-    6   0.377  12     10     419      3.522   3.090    logic    u_corr_mf.taps[110] -> u_corr_mf.group_sum[1][0][3][9]
-    7   0.379  13     9      368      3.416   3.064    logic    u_corr_mf.taps[20] -> u_corr_mf.group_sum[1][1][0][5]
-    8   0.380  17     9      972      3.504   3.055    logic    u_corr_mf.taps[86] -> u_corr_mf.group_sum[0][1][2][7]
-    9   0.384  24     19     232      3.398   3.060    logic    u_tracker.u_carrier.cosine[2] -> u_tracker.u_carrier.deriv_q_cos[19]
-    10  0.387  14     9      788      3.501   3.104    logic    u_corr_mf.taps[98] -> u_corr_mf.group_sum[0][2][3][7]
+    1   0.272  29     25     378      3.292   2.965    logic    u_tracker.u_carrier.sine_value[1] -> u_tracker.u_carrier.deriv_i_sin[18]
+    2   0.353  14     9      810      3.323   2.977    logic    u_corr_mf.taps[91] -> u_corr_mf.group_sum[1][0][2][7]
+    3   0.362  17     9      938      3.321   2.991    logic    u_corr_mf.taps[82] -> u_corr_mf.group_sum[0][0][2][7]
+    4   0.380  14     9      602      3.468   2.969    logic    u_corr_mf.taps[64] -> u_corr_mf.group_sum[1][2][2][7]
+    5   0.394  15     9      570      3.352   2.970    logic    u_corr_mf.taps[119] -> u_corr_mf.group_sum[1][0][3][7]
+    6   0.410  15     9      520      3.352   2.961    logic    u_corr_mf.taps[119] -> u_corr_mf.group_sum[0][0][3][7]
+    7   0.415  14     9      588      3.468   2.969    logic    u_corr_mf.taps[64] -> u_corr_mf.group_sum[1][1][2][7]
+    8   0.423  17     9      831      3.322   2.989    logic    u_corr_mf.taps[84] -> u_corr_mf.group_sum[0][3][2][7]
+    9   0.431  16     9      787      3.325   3.006    logic    u_corr_mf.taps[99] -> u_corr_mf.group_sum[1][3][3][4]
+    10  0.434  15     9      472      3.372   3.026    logic    u_corr_mf.taps[52] -> u_corr_mf.group_sum[0][3][1][7]
 
 Every one of the ten is limited by logic depth and stays inside one unit: the carrier loop's derotator products and
-the correlator's group sums from the tap-sign registers. The longest wire, 1,026 um, is on a correlator path from
-a tap-sign register to a group sum of the I half; the tap signs fan out to both halves of the filter, and the path
+the correlator's group sums from the tap-sign registers. The longest wire, 938 um, is on a correlator path from a
+tap-sign register to a group sum of the I half; the tap signs fan out to both halves of the filter, and the path
 stays inside the correlator's area. No path crosses the band between units or passes an SRAM, so none points at the
-floorplan. The capture latency is 0.27 to 0.45 ns below the launch latency on all ten, which costs them that much.
-The sign-off command's own worst setup figure is 0.444 ns; it counts the port budgets from the mean clock arrival.
+floorplan. The capture latency is 0.32 to 0.50 ns below the launch latency on all ten, which costs them that much.
+The sign-off command's own worst setup figure is 0.427 ns; it counts the port budgets from the mean clock arrival.
 
 Hold, func, ff
 --------------
@@ -40,19 +40,21 @@ Hold, func, ff
 ::
 
     #   slack  cells  logic  wire_um  launch  capture  limiter  startpoint -> endpoint
-    1   0.054  1      0      93       1.150   1.251    port     smp_data[1] -> u_smp_input.sample_data[1]
-    2   0.055  1      0      90       1.150   1.247    port     smp_data[16] -> u_smp_input.sample_data[16]
-    3   0.060  1      0      65       1.150   1.247    port     smp_data[51] -> u_smp_input.sample_data[51]
-    4   0.061  1      0      60       1.150   1.251    port     smp_data[14] -> u_smp_input.sample_data[14]
-    5   0.063  1      0      85       1.150   1.247    port     smp_data[33] -> u_smp_input.sample_data[33]
-    6   0.063  1      0      62       1.150   1.247    port     smp_data[32] -> u_smp_input.sample_data[32]
-    7   0.065  1      0      65       1.150   1.247    port     smp_data[49] -> u_smp_input.sample_data[49]
-    8   0.067  1      0      64       1.150   1.251    port     smp_data[3] -> u_smp_input.sample_data[3]
-    9   0.068  1      0      69       1.150   1.248    port     smp_data[37] -> u_smp_input.sample_data[37]
-    10  0.068  1      0      56       1.150   1.247    port     smp_data[50] -> u_smp_input.sample_data[50]
+    1   0.029  1      0      564      1.116   1.222    port     desc_data[21] -> u_burst_sched.port_data[21]
+    2   0.067  2      1      44       0.413   0.458    port     ahb_hwdata[26] -> u_ahb_regs.u_bus_side.held_write_data[26]
+    3   0.067  2      1      45       0.413   0.458    port     ahb_hwdata[31] -> u_ahb_regs.u_bus_side.held_write_data[31]
+    4   0.072  2      1      51       0.413   0.458    port     ahb_hwdata[27] -> u_ahb_regs.u_bus_side.held_write_data[27]
+    5   0.073  2      1      51       0.413   0.457    port     ahb_hwdata[5] -> u_ahb_regs.u_bus_side.held_write_data[5]
+    6   0.073  2      1      48       0.413   0.458    port     ahb_hwdata[28] -> u_ahb_regs.u_bus_side.held_write_data[28]
+    7   0.074  2      1      49       0.413   0.457    port     ahb_hwdata[18] -> u_ahb_regs.u_bus_side.held_write_data[18]
+    8   0.075  2      1      51       0.413   0.457    port     ahb_hwdata[19] -> u_ahb_regs.u_bus_side.held_write_data[19]
+    9   0.076  2      1      55       0.413   0.457    port     ahb_hwdata[16] -> u_ahb_regs.u_bus_side.held_write_data[16]
+    10  0.076  2      1      50       0.413   0.457    port     ahb_hwdata[30] -> u_ahb_regs.u_bus_side.held_write_data[30]
 
-All ten start at the sample inputs, whose minimum input delay is 0 ns against the mean clock arrival, and reach the
-input registers beside the west pins through one buffer. The sign-off command reads the same 0.054 ns.
+All ten start at inputs. The descriptor input registers of the burst scheduler stand in the band 520 to 730 um
+below their pins, which sit over the channel between the drift table and FIFO hi, as they did on the layout of
+78043dd; the first path crosses that channel on one wire, which adds delay and does not limit hold. The AHB write
+data reach their registers through one buffer. The sign-off command reads 0.038 ns.
 
 Hold, shift, ff
 ---------------
@@ -60,19 +62,19 @@ Hold, shift, ff
 ::
 
     #   slack  cells  logic  wire_um  launch  capture  limiter  startpoint -> endpoint
-    1   0.099  0      0      4        2.283   2.574    skew     u_burst_sched.g_result[3].request[31] -> u_burst_sched.g_result[2].request[31]/SCD
-    2   0.099  0      0      3        2.281   2.573    skew     u_burst_sched.g_result[3].request[66] -> u_burst_sched.g_result[2].request[65]/SCD
-    3   0.104  0      0      3        2.285   2.574    skew     u_burst_sched.g_result[3].request[20] -> u_burst_sched.g_result[2].request[20]/SCD
-    4   0.105  0      0      12       2.275   2.572    skew     u_corr_peak.u_delay.g_entry[13].data[38] -> u_corr_peak.u_delay.g_entry[5].data[38]/SCD
-    5   0.105  0      0      10       2.271   2.551    skew     u_corr_peak.u_delay.g_entry[7].data[42] -> u_corr_peak.u_delay.g_entry[14].data[42]/SCD
-    6   0.106  0      0      6        2.286   2.574    skew     u_burst_sched.g_result[3].request[27] -> u_burst_sched.g_result[2].request[27]/SCD
-    7   0.106  0      0      11       2.286   2.574    skew     u_burst_sched.g_result[3].request[18] -> u_burst_sched.g_result[2].request[18]/SCD
-    8   0.106  0      0      19       2.279   2.557    skew     u_corr_peak.u_delay.g_entry[11].data[9] -> u_corr_peak.u_delay.g_entry[7].data[9]/SCD
-    9   0.107  0      0      7        2.278   2.556    skew     u_burst_sched.g_result[3].request[60] -> u_tracker.u_ctrl.closing_terminal[4]/SCD
-    10  0.108  0      0      3        2.286   2.572    skew     u_burst_sched.g_result[3].request[19] -> u_burst_sched.g_result[2].request[29]/SCD
+    1   0.102  0      0      14       2.178   2.451    skew     u_burst_sched.g_result[0].request[0] -> u_burst_sched.g_result[2].request[23]/SCD
+    2   0.108  0      0      12       2.195   2.440    skew     u_smp_input.decim_q[14] -> u_corr_mf.history_q[1030]
+    3   0.108  0      0      8        2.189   2.440    skew     u_corr_peak.energy_index[7] -> u_corr_peak.step_index[7]
+    4   0.109  0      0      14       2.190   2.438    skew     u_corr_peak.energy_index[5] -> u_corr_peak.step_index[5]
+    5   0.111  0      0      9        2.190   2.438    skew     u_corr_peak.energy_index[4] -> u_corr_peak.step_index[4]
+    6   0.111  0      0      9        2.187   2.438    skew     u_corr_mf.compress_index[5] -> u_smp_input.decim_index[7]/SCD
+    7   0.111  0      0      19       2.175   2.451    skew     u_burst_sched.g_result[1].request[8] -> u_burst_sched.g_result[2].request[12]/SCD
+    8   0.114  0      0      17       2.187   2.442    skew     u_corr_peak.energy_index[10] -> u_corr_peak.step_index[10]
+    9   0.115  0      0      3        2.206   2.472    skew     u_corr_peak.u_delay.g_entry[4].data[32] -> u_corr_peak.u_delay.g_entry[9].data[32]/SCD
+    10  0.115  0      0      14       2.194   2.440    skew     u_smp_input.decim_q[22] -> u_corr_mf.history_q[1038]
 
-All ten are logic-free hops of the scan chains, with the capture clock 0.28 to 0.30 ns later than the launch one;
-runs/shift_hops.rst treats them. They meet hold with 0.099 ns or more.
+All ten are logic-free hops of the scan chains or of the shift registers, with the capture clock 0.25 to 0.28 ns
+later than the launch one; runs/shift_hops.rst treats them. They meet hold with 0.102 ns or more.
 
 Not checked
 -----------
