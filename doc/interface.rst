@@ -172,6 +172,13 @@ Shared resources
    * - seed read and a bus write of the same entry
      - The seed is the word stored when the read was made; a bus write completed before the tracker takes the burst's
        result is seen, a later one is not.
+   * - CTRL write with CLEAR_COUNTS and a header counted at the same ``clk_smp`` edge
+     - The counters that count at that edge read 1 afterwards, the others 0 (release 1.3; release 1.2 had no
+       clear).
+   * - a header counted while its counter holds 0xFFFF
+     - The counter stays at 0xFFFF until a clear (release 1.3; release 1.2 wrapped to 0x0000).
+   * - CTRL write with bit 1 at 0 and a header counted
+     - The counter takes the count; only bit 0 of CTRL changes.
    * - descriptor and a full queue
      - ``desc_ready`` is low; the descriptor waits and is taken when a place frees.
    * - two results for the tracker

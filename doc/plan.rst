@@ -426,7 +426,7 @@ response.
      - CTRL
      - RW
      - 0x0
-     - [0] enable: descriptors are accepted
+     - [0] enable: descriptors are accepted; [1] CLEAR_COUNTS, write one, reads 0 (release 1.3)
    * - 0x004
      - SPS
      - RW
@@ -466,17 +466,17 @@ response.
      - HEADERS
      - RO
      - 0x0
-     - [15:0] headers written
+     - [15:0] headers written, held at 0xFFFF (release 1.3)
    * - 0x038
      - MISSES
      - RO
      - 0x0
-     - [15:0] miss headers written
+     - [15:0] miss headers written, held at 0xFFFF (release 1.3)
    * - 0x03C
      - ABORTS
      - RO
      - 0x0
-     - [15:0] abort headers written
+     - [15:0] abort headers written, held at 0xFFFF (release 1.3)
    * - 0x400 to 0x7FC
      - PN table
      - RW
@@ -490,6 +490,18 @@ response.
 
 SPS, SEARCH and the unique words may change only while no descriptor is queued or running. Other register addresses
 below 0x400 read as zero and ignore writes.
+
+Event counters. HEADERS, MISSES and ABORTS count on ``clk_smp`` and return to 0 only by ``rst_smp_n`` or by a
+clear. A write to CTRL with bit 1 (CLEAR_COUNTS) set clears all three at the ``clk_smp`` edge at which the register
+side performs the write, and bit 0 takes the written value at the same edge. A header counted at that edge is kept,
+so each counter that counts at the clearing edge reads 1 after it, and no event is lost between two clears. A write
+to CTRL with bit 1 at 0 leaves the counters unchanged. A counter that reaches 0xFFFF stays there until it is
+cleared, so a read of 0xFFFF means at least 65,535 events since the last clear or reset. Software that reads the
+counters once per frame and then writes CTRL with CLEAR_COUNTS loses only the events counted between the read and
+the clear; writing the clear together with the enable it already holds keeps the block running.
+
+CLEAR_COUNTS and the saturation come with release 1.3. In release 1.2 bit 1 of CTRL was ignored on write, the
+counters wrapped from 0xFFFF to 0x0000, and only ``rst_smp_n`` cleared them.
 
 Memories
 --------
