@@ -62,6 +62,10 @@ include tools/backend.mk
 # hand-off views and report for chip integration
 include tools/handoff.mk
 
+# functional ECO of release 1.3 on the routed database of release 1.2
+include flow/eco.mk
+include tools/eco.mk
+
 # scan chain description and the shift simulation along it
 include tools/scan.mk
 
