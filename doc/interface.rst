@@ -80,7 +80,9 @@ Descriptors
 -----------
 
 A descriptor is taken at a ``clk_smp`` edge with ``desc_valid`` and ``desc_ready`` both high. ``desc_ready`` is high
-when the four-entry queue has room, CTRL.enable is 1 and the domain is out of reset. A descriptor offered while the
+when the four-entry queue has room, CTRL.enable is 1 and the domain is out of reset. A CTRL write that changes bit 0
+changes ``desc_ready`` at the ``clk_smp`` edge after the one at which the write is done (a rise only when the queue
+has room). A descriptor offered while the
 queue is full waits, with ``desc_valid`` held, until ``desc_ready`` rises; it is never dropped. With three
 descriptors queued ``desc_ready`` alternates high and low, and a fourth is still taken.
 

@@ -496,7 +496,9 @@ clear. A write to CTRL with bit 1 (CLEAR_COUNTS) set clears all three at the ``c
 side performs the write, and bit 0 takes the written value at the same edge. A header counted at that edge is kept,
 so each counter that counts at the clearing edge reads 1 after it, and no event is lost between two clears. A write
 to CTRL with bit 1 at 0 leaves the counters unchanged. A counter that reaches 0xFFFF stays there until it is
-cleared, so a read of 0xFFFF means at least 65,535 events since the last clear or reset. Software that reads the
+cleared, so a read of 0xFFFF means at least 65,535 events since the last clear or reset. With no descriptor queued
+or running, SPS below 0x055556 (m = 1) and ``smp_valid`` high in every cycle, the miss header of a late descriptor
+is counted by HEADERS and MISSES at the 47th ``clk_smp`` edge after the edge that takes the descriptor. Software that reads the
 counters once per frame and then writes CTRL with CLEAR_COUNTS loses only the events counted between the read and
 the clear; writing the clear together with the enable it already holds keeps the block running.
 

@@ -236,15 +236,21 @@ check_placement -verbose
 unlock_start $block $start_cells
 write_db $stage_dir/eco_place.odb
 
-# the start's cells and nets are left to the router alone, so repairs can only size and buffer the new logic
+# the start's cells and signal nets are left to the router alone, so repairs can only size and buffer the new
+# logic; the marks are taken off again before the database is written
+set touchable_cells {}
 foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
+    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
+        lappend touchable_cells $inst
     }
 }
+set touchable_nets {}
 foreach net [$block getNets] {
-    if {[dict exists $start_nets [$net getName]] && ![dict exists $changed_nets [$net getName]]} {
+    if {[dict exists $start_nets [$net getName]] && ![dict exists $changed_nets [$net getName]]
+        && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
         $net setDoNotTouch 1
+        lappend touchable_nets $net
     }
 }
 
@@ -335,6 +341,13 @@ while {1} {
     incr round
 }
 
+foreach inst $touchable_cells {
+    $inst setDoNotTouch 0
+}
+foreach net $touchable_nets {
+    $net setDoNotTouch 0
+}
+global_connect
 report_scenes $stage_dir/slack_routed.rpt
 foreach scene {func_ss_100C_1v60 func_tt_025C_1v80 func_ff_n40C_1v95 shift_ss_100C_1v60 shift_tt_025C_1v80 shift_ff_n40C_1v95} {
     if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
