@@ -22,7 +22,7 @@ $(ECO_SOURCE_DIR)/patched: $(ECO_SOURCE_DIR)/source.inputs
 	$(if $(ECO_CASES),cd $(ECO_SOURCE_DIR) && python3 model/gen_cases.py $(ECO_CASES))
 	touch $@
 
-.PHONY: eco eco-sources eco-synth eco-final eco-checks eco-signoff
+.PHONY: eco eco-sources eco-synth eco-final eco-checks
 eco-sources: $(ECO_SOURCE_DIR)/patched
 
 # synthesis of the patched RTL, with the release's own script and constraints
@@ -74,4 +74,11 @@ eco: eco-final
 
 eco-checks: eco-final $(ECO_FLOW_DIR)/stitch/stitch.log
 	@$(ECO_MAKE) clocks reset-x scan-shift-routed loop-latency reset-timing
+
+# hand-off views of release 1.3, their checks and the patched bench on the timing netlist
+.PHONY: eco-handoff
+eco-handoff: eco-final $(ECO_FLOW_DIR)/stitch/stitch.log
+	@$(ECO_MAKE) BENCH_FILES="$(addprefix $(ECO_SOURCE_DIR)/,$(BENCH_FILES))" \
+	    CASE_FILES="$(wildcard $(ECO_SOURCE_DIR)/tests/cases/*/*.hex)" \
+	    handoff handoff-check handoff-check-bad gate-sim gate-sim-bad
 endif
