@@ -81,9 +81,10 @@ early: $(FLOW_DIR)/detail_place/detail_place.odb
 signoff-function:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# continuous integration: sign-off of the sources, the flow through placement with its checks, the equivalence of
-# its netlist, the early sign-off of the placed design, and the project's own checks, each with a broken input
-CI_STEPS := place signoff-function flow-checks flow-checks-bad check equivalence early \
+# continuous integration: sign-off of the sources and of the ECO's patched sources, the flow through placement with
+# its checks, the equivalence of its netlist, the early sign-off of the placed design, and the project's own checks,
+# each with a broken input
+CI_STEPS := place signoff-function signoff-eco-function flow-checks flow-checks-bad check equivalence early \
     scan-shift scan-shift-bad loop-latency loop-latency-bad reset-x reset-x-bad
 
 # a failing step whose name is a key of signoff/pending is a listed miss: it is run and reported, with its reason,
@@ -101,14 +102,28 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off of the routed design, then the project's own checks and reports
+# the whole sign-off of release 1.2's routed design and of the functional ECO on it, each followed by the project's
+# own checks; make -j2 runs the two side by side
 SIGNOFF_FLAGS ?=
 
-signoff: final gds final_timing
+.PHONY: signoff-release signoff-eco signoff-eco-function
+signoff: signoff-release signoff-eco
+
+signoff-release: final gds final_timing
 	@status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clocks checks flow-checks check || status=1; \
 	exit $$status
+
+signoff-eco: eco-final
+	@status=0; \
+	signoff run signoff/$(DESIGN_TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# the ECO's patched RTL and bench, for CI
+signoff-eco-function: eco-sources
+	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench --out build/signoff/eco-function
 
 # picture of the placed design
 runs/placed.png: $(FLOW_DIR)/detail_place/detail_place.odb flow/picture.py

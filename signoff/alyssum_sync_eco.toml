@@ -75,104 +75,100 @@ max = 0
 figure = "nets_rerouted"
 max = 450
 
-# The ECO changes one module. Its mutants are drawn there alone, and every other module, unchanged since release
-# 1.2 and drawn by that release's configuration, is simulated as written.
+# The ECO changes one module. Its mutants are drawn there and in the top, which cannot be kept, and every other
+# module, unchanged since release 1.2 and drawn by that release's configuration, is simulated as written.
 [[mutants.keep]]
 module = "clock_mux"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "clock_gate"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "sync_bit"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "reset_sync"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "sram_512x32"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "sram_256x32"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "smp_input"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "sched_taps"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "burst_sched"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "corr_csa_tree"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "corr_mf"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "corr_delay"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "corr_peak"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "trk_timing"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "trk_resamp"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "trk_carrier"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "trk_ctrl"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "tracker"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "sym_format"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "fifo_handshake"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "fifo_read"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "sym_fifo"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "ahb_bus_side"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
 module = "ahb_regs"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
-
-[[mutants.keep]]
-module = "alyssum_sync"
-reason = "unchanged since release 1.2; the ECO's draw goes to ahb_register_side"
+reason = "unchanged since release 1.2, whose configuration draws its mutants"
