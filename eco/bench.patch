@@ -19,7 +19,7 @@ index 4490dea..8b4e2d6 100644
  def sps_q16(sps):
      return int(round(sps * 65536))
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index f198b6d..4aa3363 100644
+index f198b6d..a42c921 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -25,9 +25,13 @@ OP_WAIT_SMP_RELEASE = 9
@@ -218,7 +218,18 @@ index f198b6d..4aa3363 100644
      return case
  
  
-@@ -759,7 +850,9 @@ def search():
+@@ -745,6 +836,10 @@ def search():
+     for flips in [0x0410, 0x8102]:
+         descriptor = case.burst(nominal, 86, 12, unique_word=2, offset=-3.0, frequency=0.001, uw_flips=flips)
+         nominal = case.air_end(descriptor) + 60
++    # two symbols of UW3 inverted, neither of them symbol 15: at UWCHECK = 2 the flag stays clear, and one more
++    # wrong bit in the register's word would set it
++    descriptor = case.burst(nominal, 86, 12, unique_word=3, offset=-3.0, frequency=0.001, uw_flips=0x0410)
++    nominal = case.air_end(descriptor) + 60
+     case.add_noise(phase_start - 200, nominal, 1.5)
+ 
+     case.wait_idle(nominal + TRACK_LAG)
+@@ -759,7 +854,9 @@ def search():
      case.wait_idle(end + TRACK_LAG)
      case.op(OP_SAME, model.DRIFT_BASE + 4 * 81, 1)
      case.check_counters(end + TRACK_LAG)
@@ -229,7 +240,7 @@ index f198b6d..4aa3363 100644
      return case
  
  
-@@ -887,7 +980,29 @@ def wrap():
+@@ -887,7 +984,45 @@ def wrap():
              nominal += spacing
              last = case.air_end(descriptor)
      case.check_counters(last + 3 * TRACK_LAG)
@@ -249,9 +260,25 @@ index f198b6d..4aa3363 100644
 +        case.read_counters(at=end + 100)
 +    case.event(case.bus_free + 40, EVENT_READY, 256)
 +
-+    # a miss header still counts in MISSES, and a clear from 0xFFFF starts the counters again
-+    late = case.burst(case.bus_free + 100, terminals[0], 0, lead=3, late=True, on_air=False)
++    # miss headers still count in MISSES, and a run of them takes it past 0xFF
++    start = case.bus_free + 100
++    for index in range(256):
++        late = case.burst(start + 60 * index, terminals[index % 2], 0, lead=3, late=True, on_air=False)
 +    case.check_counters(late["present"] + 200)
++    # with HEADERS and ABORTS at 0xFFFF and MISSES past 0xFF, each unused address below the tables reads 0; a clear
++    # from 0xFFFF then starts the counters again
++    used = set(model.ADDRESS.values())
++    for address in range(0, model.PN_BASE, 4):
++        if address not in used:
++            case.read(address, 0)
++    # table writes whose entry number equals a register's address leave that register as it was
++    writable = ["CTRL", "SPS", "SEARCH", "TLOOP", "CLOOP", "UWCHECK", "UW0", "UW1", "UW2", "UW3"]
++    for name in writable:
++        entry = model.ADDRESS[name] // 4
++        for base in [model.PN_BASE, model.DRIFT_BASE]:
++            case.op(OP_WRITE, base + 4 * entry, ~case.registers[name])
++    for name in writable:
++        case.read(name, case.registers[name])
 +    case.clear_counts()
 +    case.check_counters(case.bus_free)
 +    late = case.burst(case.bus_free + 100, terminals[1], 0, lead=3, late=True, on_air=False)
@@ -570,9 +597,18 @@ index f682c70..a8beaf9 100644
      always @(negedge rst_smp_n) begin
          if (run) begin
 diff --git a/tb/descriptor_driver.sv b/tb/descriptor_driver.sv
-index cf5e556..82489b5 100644
+index cf5e556..29e6794 100644
 --- a/tb/descriptor_driver.sv
 +++ b/tb/descriptor_driver.sv
+@@ -10,7 +10,7 @@ module descriptor_driver (
+     output logic        done
+ );
+ 
+-    localparam int MAXIMUM = 256;
++    localparam int MAXIMUM = 512;
+     localparam logic [31:0] EXACT = 32'h1;
+     localparam logic [31:0] AT_RELEASE = 32'h2;
+ 
 @@ -27,7 +27,7 @@ module descriptor_driver (
          for (int index = 0; index <= MAXIMUM; index++) begin
              table_entries[index] = '1;
@@ -598,9 +634,18 @@ index 6fe82dd..9710f80 100644
          while (segments[segment_count] != '1) begin
              segment_count++;
 diff --git a/tb/symbol_checker.sv b/tb/symbol_checker.sv
-index afa5cf7..139be94 100644
+index afa5cf7..0f94f62 100644
 --- a/tb/symbol_checker.sv
 +++ b/tb/symbol_checker.sv
+@@ -11,7 +11,7 @@ module symbol_checker (
+     output logic        done
+ );
+ 
+-    localparam int MAXIMUM = 256;
++    localparam int MAXIMUM = 512;
+     localparam int MAXIMUM_DECISIONS = 4096;
+     localparam logic [15:0] SIGNS = 16'h1;
+     localparam logic [15:0] CUT = 16'h2;
 @@ -98,8 +98,8 @@ module symbol_checker (
          for (int index = 0; index <= MAXIMUM; index++) begin
              records[index] = '1;

@@ -75,18 +75,11 @@ max = 0
 figure = "nets_rerouted"
 max = 450
 
-# The ECO changes one module. Its mutants are drawn there and in the top, which cannot be kept, and every other
-# module, unchanged since release 1.2 and drawn by that release's configuration, is simulated as written.
+# The ECO changes one module. Its mutants are drawn there, in the register block's wrapper and in the top, which
+# cannot be kept; the other units, unchanged since release 1.2 and drawn by that release's configuration, are
+# simulated as written, with the modules inside them.
 [[mutants.keep]]
 module = "clock_mux"
-reason = "unchanged since release 1.2, whose configuration draws its mutants"
-
-[[mutants.keep]]
-module = "clock_gate"
-reason = "unchanged since release 1.2, whose configuration draws its mutants"
-
-[[mutants.keep]]
-module = "sync_bit"
 reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
@@ -106,15 +99,7 @@ module = "smp_input"
 reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
-module = "sched_taps"
-reason = "unchanged since release 1.2, whose configuration draws its mutants"
-
-[[mutants.keep]]
 module = "burst_sched"
-reason = "unchanged since release 1.2, whose configuration draws its mutants"
-
-[[mutants.keep]]
-module = "corr_csa_tree"
 reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
@@ -122,27 +107,7 @@ module = "corr_mf"
 reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
-module = "corr_delay"
-reason = "unchanged since release 1.2, whose configuration draws its mutants"
-
-[[mutants.keep]]
 module = "corr_peak"
-reason = "unchanged since release 1.2, whose configuration draws its mutants"
-
-[[mutants.keep]]
-module = "trk_timing"
-reason = "unchanged since release 1.2, whose configuration draws its mutants"
-
-[[mutants.keep]]
-module = "trk_resamp"
-reason = "unchanged since release 1.2, whose configuration draws its mutants"
-
-[[mutants.keep]]
-module = "trk_carrier"
-reason = "unchanged since release 1.2, whose configuration draws its mutants"
-
-[[mutants.keep]]
-module = "trk_ctrl"
 reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
@@ -154,14 +119,6 @@ module = "sym_format"
 reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
-module = "fifo_handshake"
-reason = "unchanged since release 1.2, whose configuration draws its mutants"
-
-[[mutants.keep]]
-module = "fifo_read"
-reason = "unchanged since release 1.2, whose configuration draws its mutants"
-
-[[mutants.keep]]
 module = "sym_fifo"
 reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
@@ -170,5 +127,5 @@ module = "ahb_bus_side"
 reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
-module = "ahb_regs"
+module = "sync_bit"
 reason = "unchanged since release 1.2, whose configuration draws its mutants"
