@@ -102,12 +102,16 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off of release 1.2's routed design and of the functional ECO on it, each followed by the project's
-# own checks; make -j2 runs the two side by side
+# the whole sign-off of release 1.2's routed design and then of the functional ECO on it, each followed by the
+# project's own checks; one sign-off runs at a time, since each takes most of the machine's memory
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-release signoff-eco signoff-eco-function
-signoff: signoff-release signoff-eco
+signoff: final gds final_timing eco-final
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
 
 signoff-release: final gds final_timing
 	@status=0; \
@@ -138,6 +142,12 @@ runs/congestion.png: $(FLOW_DIR)/global_route/global_route.odb flow/unit_picture
 	klayout -zz -r flow/unit_picture.py -rd def_file=$(FLOW_DIR)/cts_repair/cts_repair.def \
 	    -rd congestion=$(FLOW_DIR)/global_route/congestion_repaired.rpt \
 	    -rd lefs="$(SC_LEF) $(MACRO_LEFS)" -rd out=$@ -rd width=800 -rd height=530
+
+# the area that the functional ECO changed, its cells in red and the counters that they feed in blue
+runs/eco.png: build/eco/flow/final/$(DESIGN_TOP).def flow/eco_picture.py
+	klayout -zz -r flow/eco_picture.py -rd def_file=$< -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	    -rd prefix=$(ECO_CELL_PREFIX) -rd registers="$(subst *,,$(ECO_REGISTERS))" -rd margin_um=10 -rd out=$@ \
+	    -rd width=800 -rd height=450
 
 clean:
 	rm -rf $(SYNTH_DIR) $(addprefix $(FLOW_DIR)/,$(FLOW_STAGES) equivalence lib)
