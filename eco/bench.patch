@@ -19,16 +19,17 @@ index 4490dea..8b4e2d6 100644
  def sps_q16(sps):
      return int(round(sps * 65536))
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index f198b6d..a42c921 100644
+index f198b6d..17ceeab 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -25,9 +25,13 @@ OP_WAIT_SMP_RELEASE = 9
+@@ -25,9 +25,14 @@ OP_WAIT_SMP_RELEASE = 9
  OP_READ_EITHER = 10
  OP_BYTE_ERROR = 11
  OP_AHB_RESET_IDLE = 12
 +OP_TRIAL_WRITE = 13
 +OP_TRIAL_READ = 14
 +OP_TRIAL_TOTALS = 15
++OP_CHANGED = 16
  
  OP_RETRY = 1
  OP_ISOLATED = 2
@@ -36,7 +37,7 @@ index f198b6d..a42c921 100644
  
  EVENT_READY = 1
  EVENT_RESET_SMP = 2
-@@ -35,6 +39,7 @@ EVENT_RESET_FEC = 3
+@@ -35,6 +40,7 @@ EVENT_RESET_FEC = 3
  EVENT_GAPS = 4
  EVENT_END = 5
  EVENT_STREAMING = 6
@@ -44,7 +45,7 @@ index f198b6d..a42c921 100644
  
  DESC_EXACT = 1
  DESC_AT_RELEASE = 2
-@@ -57,6 +62,12 @@ STATUS_IDLE_MASK = 0x3F1F
+@@ -57,6 +63,12 @@ STATUS_IDLE_MASK = 0x3F1F
  OP_CYCLES = 32
  # correlator decision after the nominal start plus the replay of the burst, in cycles at 4.2
  TRACK_LAG = 100
@@ -57,7 +58,7 @@ index f198b6d..a42c921 100644
  
  
  def sps_register(sps):
-@@ -100,6 +111,9 @@ class Case:
+@@ -100,6 +112,9 @@ class Case:
          self.events = []
          self.descriptors = []
          self.counter_checks = []
@@ -67,7 +68,7 @@ index f198b6d..a42c921 100644
          self.registers = {}
          self.reset_registers()
          self.pn = {}
-@@ -178,8 +192,29 @@ class Case:
+@@ -178,8 +193,29 @@ class Case:
      def check_counters(self, at):
          self.wait_idle(at)
          self.read("STATUS", 0)
@@ -98,7 +99,7 @@ index f198b6d..a42c921 100644
  
      # stimulus
      def event(self, cycle, code, argument=0):
-@@ -235,6 +270,7 @@ class Case:
+@@ -235,6 +271,7 @@ class Case:
                  self.add_noise(min(nominal - 40, first // 4), last // 4 + 2, self.burst_noise)
          self.descriptors.append({
              "flags": flags,
@@ -106,7 +107,7 @@ index f198b6d..a42c921 100644
              "barrier": self.barrier,
              "minimum_lead": 0 if late else 160 + half_raw // 4,
              "present": present,
-@@ -271,6 +307,7 @@ class Case:
+@@ -271,6 +308,7 @@ class Case:
          self.segment_start = True
          self.last_search = None
          self.reset_registers()
@@ -114,7 +115,7 @@ index f198b6d..a42c921 100644
  
      def air_end(self, descriptor, tail=4):
          sps = descriptor["registers"]["SPS"] / 65536.0
-@@ -289,20 +326,22 @@ class Case:
+@@ -289,20 +327,22 @@ class Case:
          decisions = []
          for descriptor in self.descriptors:
              records.append(self.expectation(descriptor, raw_i, raw_q, decisions))
@@ -143,7 +144,7 @@ index f198b6d..a42c921 100644
          self.write_files(raw_i, raw_q, records, decisions)
  
      def expectation(self, descriptor, raw_i, raw_q, decisions):
-@@ -456,6 +495,44 @@ def train(case, first, bursts, lengths, offsets, frequencies, terminals, gap=20,
+@@ -456,6 +496,44 @@ def train(case, first, bursts, lengths, offsets, frequencies, terminals, gap=20,
      return nominal
  
  
@@ -188,7 +189,7 @@ index f198b6d..a42c921 100644
  def sps_phase(case, start, sps, search, bursts, lengths, offsets, frequencies, terminals):
      case.wait_idle(start)
      case.configure(SPS=sps, SEARCH=search)
-@@ -482,6 +559,18 @@ def workload():
+@@ -482,6 +560,18 @@ def workload():
      for index, length in enumerate(lengths):
          descriptor = case.burst(nominal, terminals[index], length, unique_word=index % 4, offset=offsets[index],
                                  frequency=frequencies[index], phase=phases[index], drift_ppm=drifts[index])
@@ -207,7 +208,7 @@ index f198b6d..a42c921 100644
          nominal = case.air_end(descriptor) + 12
      case.wait_idle(nominal + TRACK_LAG)
      sps = 4.2
-@@ -673,7 +762,9 @@ def reset_fec():
+@@ -673,7 +763,9 @@ def reset_fec():
      end = case.air_end(last) + 20
      case.wait_idle(end + TRACK_LAG)
      case.read("STATUS", 0)
@@ -218,7 +219,7 @@ index f198b6d..a42c921 100644
      return case
  
  
-@@ -745,6 +836,10 @@ def search():
+@@ -745,11 +837,19 @@ def search():
      for flips in [0x0410, 0x8102]:
          descriptor = case.burst(nominal, 86, 12, unique_word=2, offset=-3.0, frequency=0.001, uw_flips=flips)
          nominal = case.air_end(descriptor) + 60
@@ -229,9 +230,20 @@ index f198b6d..a42c921 100644
      case.add_noise(phase_start - 200, nominal, 1.5)
  
      case.wait_idle(nominal + TRACK_LAG)
-@@ -759,7 +854,9 @@ def search():
+     case.write("SEARCH", 0x210)
+     case.op(OP_SAVE, model.DRIFT_BASE + 4 * 81, 1)
++    # The last bus access before burst 84's write-back writes its drift entry again with the word that set_drift
++    # wrote. Once that access is done, the table's port is free, and the write-back must replace the word.
++    case.op(OP_SAVE, model.DRIFT_BASE + 4 * 84, 2)
++    case.op(OP_WRITE, model.DRIFT_BASE + 4 * 84, drift_word(0.0, 0.0))
+     nominal = phase_start = case.first_nominal()
+     case.burst(nominal, 81, 20, unique_word=2, on_air=False, signs=False, uw_error=True)
+     nominal += 160
+@@ -758,8 +858,11 @@ def search():
+     case.add_noise(phase_start - 200, end, 6.0)
      case.wait_idle(end + TRACK_LAG)
      case.op(OP_SAME, model.DRIFT_BASE + 4 * 81, 1)
++    case.op(OP_CHANGED, model.DRIFT_BASE + 4 * 84, 2)
      case.check_counters(end + TRACK_LAG)
 -    case.event(end + 200, EVENT_END)
 +
@@ -240,7 +252,7 @@ index f198b6d..a42c921 100644
      return case
  
  
-@@ -887,7 +984,45 @@ def wrap():
+@@ -887,7 +990,45 @@ def wrap():
              nominal += spacing
              last = case.air_end(descriptor)
      case.check_counters(last + 3 * TRACK_LAG)
@@ -288,7 +300,7 @@ index f198b6d..a42c921 100644
  
  
 diff --git a/tb/ahb_master.sv b/tb/ahb_master.sv
-index bcfaf8e..4d17b54 100644
+index bcfaf8e..661b8df 100644
 --- a/tb/ahb_master.sv
 +++ b/tb/ahb_master.sv
 @@ -3,6 +3,9 @@ module ahb_master (
@@ -301,13 +313,14 @@ index bcfaf8e..4d17b54 100644
      output logic        ahb_reset_n,
      output logic        ahb_hsel,
      output logic [11:0] ahb_haddr,
-@@ -38,9 +41,13 @@ module ahb_master (
+@@ -38,9 +41,14 @@ module ahb_master (
      localparam int READ_EITHER = 10;
      localparam int BYTE_ERROR = 11;
      localparam int AHB_RESET_IDLE = 12;
 +    localparam int TRIAL_WRITE = 13;
 +    localparam int TRIAL_READ = 14;
 +    localparam int TRIAL_TOTALS = 15;
++    localparam int CHANGED = 16;
  
      localparam logic [7:0] RETRY = 8'h1;
      localparam logic [7:0] ISOLATED = 8'h2;
@@ -315,7 +328,7 @@ index bcfaf8e..4d17b54 100644
  
      // wait states from the interface's table, with a cycle for each synchronizer; table accesses can also wait
      // for the other port and for a write-back, so they get no upper bound
-@@ -63,6 +70,14 @@ module ahb_master (
+@@ -63,6 +71,14 @@ module ahb_master (
      localparam int TABLE_READ_WAITS_ISOLATED_MAX = 8;
      localparam int ISOLATION_EDGES = 8;
      localparam real SMP_RELEASE_ERROR_NS = 255.0;
@@ -330,7 +343,7 @@ index bcfaf8e..4d17b54 100644
  
      logic [127:0] operations [0:MAXIMUM];
      logic [31:0]  slots [0:15];
-@@ -75,6 +90,21 @@ module ahb_master (
+@@ -75,6 +91,21 @@ module ahb_master (
      realtime      smp_release_time;
      int unsigned  random;
  
@@ -352,7 +365,7 @@ index bcfaf8e..4d17b54 100644
      initial begin
          if (!$value$plusargs("test=%s", test_name)) begin
              test_name = "workload";
-@@ -82,7 +112,7 @@ module ahb_master (
+@@ -82,7 +113,7 @@ module ahb_master (
          for (int index = 0; index <= MAXIMUM; index++) begin
              operations[index] = '1;
          end
@@ -361,7 +374,7 @@ index bcfaf8e..4d17b54 100644
          count = 0;
          while (operations[count] != '1) begin
              count++;
-@@ -95,6 +125,15 @@ module ahb_master (
+@@ -95,6 +126,15 @@ module ahb_master (
          isolated = 0;
          smp_release_time = -1.0e9;
          random = bench_random::seeded(32'hab);
@@ -377,7 +390,7 @@ index bcfaf8e..4d17b54 100644
          idle();
      end
  
-@@ -313,6 +352,127 @@ module ahb_master (
+@@ -313,6 +353,127 @@ module ahb_master (
          smp_release_time = $realtime;
      end
  
@@ -505,7 +518,22 @@ index bcfaf8e..4d17b54 100644
      task automatic execute(int index);
          int          at;
          int          kind;
-@@ -410,6 +570,15 @@ module ahb_master (
+@@ -349,6 +510,14 @@ module ahb_master (
+                 slots[data[3:0]] = read_data;
+                 $display("bus   %t: read 0x%03h = %08h kept", $realtime, address, read_data);
+             end
++            CHANGED: begin
++                access(0, address, 0, flags, read_data);
++                if (read_data === slots[data[3:0]]) begin
++                    fail($sformatf("read 0x%03h = %08h, the earlier word, which a write-back should have replaced",
++                                   address, read_data));
++                end
++                $display("bus   %t: read 0x%03h = %08h changed, ok", $realtime, address, read_data);
++            end
+             SAME: begin
+                 access(0, address, 0, flags, read_data);
+                 if (read_data !== slots[data[3:0]]) begin
+@@ -410,6 +579,15 @@ module ahb_master (
                  reset_pulse(1);
                  reset_pulse(0);
              end
