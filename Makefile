@@ -103,7 +103,8 @@ ci:
 	test $$failed -eq 0
 
 # the whole sign-off of release 1.2's routed design and then of the functional ECO on it, each followed by the
-# project's own checks; one sign-off runs at a time, since each takes most of the machine's memory
+# project's own checks (for the ECO also its hand-off views, their checks and the bench on its timing netlist); one
+# sign-off runs at a time, since each takes most of the machine's memory
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-release signoff-eco signoff-eco-function
@@ -122,7 +123,7 @@ signoff-release: final gds final_timing
 signoff-eco: eco-final
 	@status=0; \
 	signoff run signoff/$(DESIGN_TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks eco-handoff || status=1; \
 	exit $$status
 
 # the ECO's patched RTL and bench, for CI
