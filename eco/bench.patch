@@ -300,7 +300,7 @@ index f198b6d..17ceeab 100644
  
  
 diff --git a/tb/ahb_master.sv b/tb/ahb_master.sv
-index bcfaf8e..661b8df 100644
+index bcfaf8e..74d4466 100644
 --- a/tb/ahb_master.sv
 +++ b/tb/ahb_master.sv
 @@ -3,6 +3,9 @@ module ahb_master (
@@ -328,10 +328,12 @@ index bcfaf8e..661b8df 100644
  
      // wait states from the interface's table, with a cycle for each synchronizer; table accesses can also wait
      // for the other port and for a write-back, so they get no upper bound
-@@ -63,6 +71,14 @@ module ahb_master (
+@@ -63,6 +71,16 @@ module ahb_master (
      localparam int TABLE_READ_WAITS_ISOLATED_MAX = 8;
      localparam int ISOLATION_EDGES = 8;
      localparam real SMP_RELEASE_ERROR_NS = 255.0;
++    // and those accepted less than this long after the release get ERROR
++    localparam real SMP_RELEASE_REFUSED_NS = 190.0;
 +    // desc_ready takes a new CTRL.enable at the edge after the write's. A late descriptor taken with the block
 +    // idle, m = 1 and no gap in smp_valid has its miss header counted a fixed number of edges later.
 +    localparam int ENABLE_TO_READY_EDGES = 1;
@@ -343,7 +345,7 @@ index bcfaf8e..661b8df 100644
  
      logic [127:0] operations [0:MAXIMUM];
      logic [31:0]  slots [0:15];
-@@ -75,6 +91,21 @@ module ahb_master (
+@@ -75,6 +93,21 @@ module ahb_master (
      realtime      smp_release_time;
      int unsigned  random;
  
@@ -365,7 +367,7 @@ index bcfaf8e..661b8df 100644
      initial begin
          if (!$value$plusargs("test=%s", test_name)) begin
              test_name = "workload";
-@@ -82,7 +113,7 @@ module ahb_master (
+@@ -82,7 +115,7 @@ module ahb_master (
          for (int index = 0; index <= MAXIMUM; index++) begin
              operations[index] = '1;
          end
@@ -374,7 +376,7 @@ index bcfaf8e..661b8df 100644
          count = 0;
          while (operations[count] != '1) begin
              count++;
-@@ -95,6 +126,15 @@ module ahb_master (
+@@ -95,6 +128,15 @@ module ahb_master (
          isolated = 0;
          smp_release_time = -1.0e9;
          random = bench_random::seeded(32'hab);
@@ -390,7 +392,34 @@ index bcfaf8e..661b8df 100644
          idle();
      end
  
-@@ -313,6 +353,127 @@ module ahb_master (
+@@ -118,6 +160,7 @@ module ahb_master (
+         int waits;
+         int minimum;
+         int maximum;
++        realtime accepted;
+         if (!drive_now) begin
+             @(posedge clk_ahb);
+             #1;
+@@ -131,6 +174,7 @@ module ahb_master (
+         do begin
+             @(posedge clk_ahb);
+         end while (!ahb_hready);
++        accepted = $realtime;
+         #1;
+         idle();
+         ahb_hwdata = data;
+@@ -156,6 +200,10 @@ module ahb_master (
+                 fail($sformatf("ERROR response to 0x%03h after %0d wait states, one expected", address, waits));
+             end
+         end
++        else if (smp_release_time >= 0.0 && accepted - smp_release_time < SMP_RELEASE_REFUSED_NS) begin
++            fail($sformatf("%s 0x%03h accepted %.1f ns after the release of rst_smp_n completed, ERROR expected",
++                           write ? "write" : "read", address, accepted - smp_release_time));
++        end
+         else begin
+             minimum = address < 12'h400 ? REGISTER_WAITS_MIN : write ? TABLE_WRITE_WAITS_MIN : TABLE_READ_WAITS_MIN;
+             if (minimum < after_reset_waits_min) begin
+@@ -313,6 +361,127 @@ module ahb_master (
          smp_release_time = $realtime;
      end
  
@@ -518,7 +547,7 @@ index bcfaf8e..661b8df 100644
      task automatic execute(int index);
          int          at;
          int          kind;
-@@ -349,6 +510,14 @@ module ahb_master (
+@@ -349,6 +518,14 @@ module ahb_master (
                  slots[data[3:0]] = read_data;
                  $display("bus   %t: read 0x%03h = %08h kept", $realtime, address, read_data);
              end
@@ -533,7 +562,7 @@ index bcfaf8e..661b8df 100644
              SAME: begin
                  access(0, address, 0, flags, read_data);
                  if (read_data !== slots[data[3:0]]) begin
-@@ -410,6 +579,15 @@ module ahb_master (
+@@ -410,6 +587,15 @@ module ahb_master (
                  reset_pulse(1);
                  reset_pulse(0);
              end
