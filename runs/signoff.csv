@@ -13,3 +13,17 @@ alyssum_sync,setup_slack_ns,0.427021
 alyssum_sync,synth_cells,58529
 alyssum_sync,timed_endpoints,49242
 alyssum_sync,wire_length_um,3.61133e+06
+alyssum_sync-eco,bench_burst_mbaud,76.19
+alyssum_sync-eco,cell_area_um2,857713
+alyssum_sync-eco,core_area_um2,3.06447e+06
+alyssum_sync-eco,die_area_um2,3.29676e+06
+alyssum_sync-eco,excepted_endpoints,2702
+alyssum_sync-eco,exceptions,20
+alyssum_sync-eco,hold_slack_ns,0.032483
+alyssum_sync-eco,max_delays_ns,64.404
+alyssum_sync-eco,period_ns,12.5
+alyssum_sync-eco,power_mw,92.5287
+alyssum_sync-eco,setup_slack_ns,0.427021
+alyssum_sync-eco,synth_cells,54804
+alyssum_sync-eco,timed_endpoints,49242
+alyssum_sync-eco,wire_length_um,3.61831e+06
