@@ -12,6 +12,44 @@ made from the same build. Release 1.2 (commit c999f53, runs/release.rst) has thi
 826898f) and 1.0 (commit 881c206) had earlier layouts with the same outline; 1.0 also had other pin positions on the
 north edge.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the counter clear (CTRL.CLEAR_COUNTS) and makes HEADERS, MISSES and ABORTS hold at 0xFFFF. It is a
+functional ECO on release 1.2's routed database (runs/eco_counters.rst), so for the top nothing changes at the
+block's edge: ports, pin shapes and their order, outline, power grid, abstract LEF and clock tree are those of
+release 1.2, and the abstract written from the ECO's database is byte for byte the same file. Inside, 191 cells are
+added and 98 removed in the register block, and no other cell moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.3 against 1.2
+   * - GDS, both netlists, SPEF
+     - new: the ECO's cells and the rerouted nets
+   * - Liberty and SDC of each mode and corner
+     - written again from the ECO's database. In func mode the ports' setup and hold arcs move by 19 ps at most
+       at ss, 10 ps at tt and 6 ps at ff (the largest on ``desc_data[5]`` and ``desc_data[3]``), and clk_smp's
+       minimum period at ff by 35 ps; in shift mode scan_clk's minimum period moves by up to 54 ps (ss), and some
+       output arcs come with tables of another shape. No ECO cell is on a port path
+   * - scan chain description
+     - same flops in the same order on all eight chains; one chain passes two more buffers, on the command
+       address bit that the new logic also reads
+   * - abstract LEF
+     - unchanged
+
+``make eco-handoff`` writes release 1.3's views into ``build/eco/handoff`` and runs their checks and the patched
+bench on its timing netlist; ``make handoff`` still writes release 1.2's views into ``build/handoff``. On the build
+of the ECO's sign-off record run (commit 715b5c3, runs/eco_counters.rst), which also wrote the views compared
+above, ``make handoff-check`` reproduced the block's worst setup and hold slack in all six scenes, each of the
+three broken inputs of ``make handoff-check-bad`` failed as it must, and the twelve patched bench runs passed on the
+timing netlist. The block's figures for the top move as follows in that run: worst setup at func ss 0.427 ns as
+before, worst hold at func ff 0.032 ns against 0.038 ns, on the same ``desc_data[21]`` input path, whose capture
+clock arrives 5 ps later, and clk_smp insertion 3.166 ns at ss against 3.165 ns. Hold buffers and IR drop are
+unchanged. Software that reads the counters once per frame can clear them after each read; in release 1.2 it had to
+subtract modulo 65,536.
+
 Views
 -----
 

@@ -43,3 +43,70 @@ own rules. Coverage in the same run: 98.4% of lines, 97.2% of branches.
        specification forbids (SPS may change only while no descriptor is queued or running)
 
 After the new tests: 29 of 30 and 18 of 20 caught (bars 85% and 70%), all twelve runs passing in 1.7 s.
+
+Release 1.3 (functional ECO)
+----------------------------
+
+The ECO's configuration (``signoff/alyssum_sync_eco.toml``) keeps every unit beside the register block as written,
+since release 1.2's configuration draws their mutants, so its 30 and 20 mutants fall in ``ahb_register_side``, which
+the ECO changes, and in the wiring of the register block and the top, which cannot be kept. The bench is the
+patched one (``eco/bench.patch``), twelve runs, four of them regenerated (workload, reset_fec, search, wrap).
+
+The first run of that draw caught 24 of 30 (bar 26) and 17 of 20. Five survivors got better tests, each a
+behaviour that doc/interface.rst or doc/plan.rst states and the bench did not check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - test added
+   * - 9
+     - bit 6 of the address stuck at 0 in the decode of MISSES, so an unused address reads MISSES[10:8]
+     - ``wrap``: 256 more miss headers take MISSES to 0x108, and every unused register address below 0x400 is read
+       while HEADERS and ABORTS hold 0xFFFF; each must read 0
+   * - 29
+     - bit 15 of UW3 inverted
+     - ``search``: a UW3 burst with two inverted symbols at UWCHECK = 2, so that one more wrong bit of the word sets
+       the header's unique-word flag
+   * - 97
+     - every access whose low address bits are 0x02 writes the search window, table accesses included
+     - ``wrap``: each table entry whose number equals a register's word address is written in both tables with the
+       complement of that register, and the registers are read back
+   * - 102
+     - the drift table's bus port stays granted after a bus access, repeating the access
+     - ``search``: the last bus access before burst 84's write-back is a write of its drift entry, and the entry
+       must have changed after the write-back (bus op CHANGED)
+   * - 95
+     - the register side is ready as soon as no request is seen, without its ten settle cycles
+     - every run: a transfer accepted less than 190 ns after the release of ``rst_smp_n`` must end with ERROR
+
+After the new tests: 26 of 30 and 20 of 20 caught (bars 85% and 70%), coverage 98.5% of lines and 97.2% of
+branches (``signoff run signoff/alyssum_sync_eco.toml --only design,bench,coverage,mutants`` on commit cb3137c).
+Four survivors remain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why it stays
+   * - 4
+     - bit 1 of the settle count read inverted, so the register side is ready one ``clk_smp`` cycle early after a
+       reset
+     - the first answer moves by one cycle inside the band that doc/interface.rst leaves open (ERROR before 190 ns,
+       OKAY from 255 ns after the release)
+   * - 11
+     - the drift table's read port enabled in every cycle
+     - the tracker takes the read data three cycles after its own read (``seed_pipe`` in ``trk_ctrl``), while the
+       address holds, so the extra reads return the same word unless that entry is written within those cycles;
+       no run writes it there (a listed weakness)
+   * - 19
+     - a write-back waits while the tracker reads another drift entry, and goes ahead while it reads the same one
+     - the first changes only when a write-back lands, by one cycle; the second gives the read the old word in the
+       simulation model of the SRAM, as waiting does. The bench never puts a seed read and a write-back of the same
+       terminal in one cycle, so the macro's own behaviour for that case is not exercised (a listed weakness)
+   * - 22
+     - bit 15 of MISSES' increment stuck at 0
+     - MISSES would have to pass 0x7FFF, 32,768 miss headers at about 39 cycles each (1.3 million cycles); the wrap
+       run takes it to 0x108, and saturation is checked on HEADERS and ABORTS
