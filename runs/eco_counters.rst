@@ -86,11 +86,13 @@ The router moved 105 nets of the start besides the 191 new and 98 removed ones, 
 branch of the clk_smp tree and three of its leaves near the register block). The clock tree's cells, places and
 sinks are unchanged, and the frozen check passes on them.
 
-In a fresh clone with 8 threads, ``make final`` rebuilt release 1.2 from synthesis to its final views in 2 min
-8 s, and ``make eco-final`` then took the ECO from the patched copy to its final views, GDS and slack table in 1
-min 9 s, of which the ECO stage took 21 s (28 s in the working build beside other runs). Both rebuilt byte for byte
-the DEFs of the working build, so the list of removed cells in the frozen table holds for any rebuild of release
-1.2.
+In the release run of 1.3 (a fresh clone, 8 threads, runs/release.rst), release 1.2 went from synthesis to its
+final DEF in 4 min 35 s and on to its GDS and slack tables in 1 min 24 s more; the ECO then went from the patched
+copy to its final DEF in 1 min 30 s, of which its synthesis took 22 s and the ECO stage 58 s, and on to its GDS and
+slack tables in 2 min 30 s more, with the CI run of 6ee4fd9 beside it. So the ECO takes about a third of a full
+rebuild's time to its DEF, and most of that is the rerouting and repair inside the stage. Both DEFs and both
+netlists of that run are byte for byte those of the working build, so the list of removed cells in the frozen table
+holds for a rebuild of release 1.2 with these scripts and tool versions.
 
 .. image:: eco.png
    :width: 640

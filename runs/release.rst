@@ -1,6 +1,89 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 3250658: release 1.2's layout with the functional ECO of the counter clear and saturation
+(runs/eco_counters.rst). A fresh clone of it beside the project, with an empty build folder, ran ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` in 2 h 23 min: synthesis and the layout of release 1.2 to GDS, the ECO on its
+routed database to GDS, release 1.2's whole sign-off with the release bars and its own checks, then the ECO
+configuration's whole sign-off with the release bars, its own checks and its hand-off views with their checks and
+the patched bench on its timing netlist. The CI run of 6ee4fd9 ran beside it for its first 13 minutes. Nothing
+stands in ``signoff/pending``.
+
+Release 1.2's configuration, rebuilt from its own scripts:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        45 of 45 items passed, 621 s
+    PASS  ir           2 of 2 items passed, 1117 s
+    PASS  lvs          11 of 11 items passed, 1789 s
+    PASS  drc          3 of 3 items passed, 3147 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS alyssum_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The ECO's configuration:
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 455 s
+    PASS  frozen       7 of 7 items passed, 739 s
+    PASS  gatesim      24 of 24 items passed, 1164 s
+    PASS  drc          3 of 3 items passed, 2889 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: cells_added=191 cells_removed=98 cells_resized=0 cells_moved=0 nets_rerouted=393
+    SIGNOFF PASS alyssum_sync-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its mutants: 26 of 30 and 20 of 20 caught; coverage 98.5% of lines and 97.2% of branches. Both record checks
+compared the run's main figures with runs/signoff.csv, written by the record runs of c1f3f64 and 715b5c3, and every
+figure is the same.
+
+The project's own checks after release 1.2's sign-off:
+
+::
+
+    ss_100C_1v60  clk_smp   11038     3.165     3.052     3.400     0.348 pass
+    ss_100C_1v60  hold buffers 469 cells, 3363.2 um2 of 857287.2 um2 standard cells, 0.39% pass
+    reset-x: PASS, 4825 output samples known, 400 clk_smp cycles after the last release
+    scan-shift: PASS, 8 chains, 11462 flops, 1945 shifts at 40.0 ns
+    loop-latency: PASS, 7 register stages from resampler output to lane offset (limit 8)
+    reset-timing: PASS recovery and removal from rst_ahb_n met in func at ss, tt and ff
+    flow check: PASS, every endpoint constrained in its mode
+    floorplan check: passed
+
+and after the ECO's:
+
+::
+
+    ss_100C_1v60  clk_smp   11038     3.166     3.052     3.400     0.348 pass
+    ss_100C_1v60  hold buffers 469 cells, 3363.2 um2 of 857712.6 um2 standard cells, 0.39% pass
+    reset-x: PASS, 4825 output samples known, 400 clk_smp cycles after the last release
+    scan-shift: PASS, 8 chains, 11462 flops, 1945 shifts at 40.0 ns
+    loop-latency: PASS, 7 register stages from resampler output to lane offset (limit 8)
+    reset-timing: PASS recovery and removal from rst_ahb_n met in func at ss, tt and ff
+    handoff check: PASS, 6 scenes
+    handoff-check-bad: the plain check failed as expected
+    handoff-check-bad: the liberty check failed as expected
+    handoff-check-bad: the timing check failed as expected
+    gate-sim: 12 runs in 223 s
+    gate-sim-bad: the workload run failed as expected
+
+The hand-off views of release 1.3 are those that ``make eco-handoff`` wrote in this run; the patched bench passed
+on the ECO's timing netlist in the four-state simulator (the workload at 76.19 Mbaud, the wrap run in 178 s).
+
+For the top, release 1.3 changes nothing at the block's edge; its timing views, netlists and GDS are new, and the
+chain order is unchanged (doc/integration.rst, Release 1.3).
+
+Open at the release, as the README lists: 6 tracks of global-route overflow after the repairs, in release 1.2's
+layout and after the ECO's repair round (runs/global_route.rst); the surviving mutants of both draws
+(runs/mutants.rst); MISSES, which the bench does not saturate (runs/eco_counters.rst); and the SRAM figures that rest
+on typical-only views.
+
 Release 1.2
 -----------
 

@@ -182,3 +182,21 @@ Runs
      - 9 at global route, 6 after its repairs and the antenna repair, none after detailed route
      - 0
      - 857,287; SIGNOFF PASS, release 1.2
+   * - `eco_counters <eco_counters.rst>`_
+     - functional ECO on release 1.2's routed database; whole sign-off of the ECO configuration at 715b5c3, with
+       --record; own checks and hand-off views from the same build
+     - func ss 0.427, tt 3.967, ff 4.422; shift ss 13.240
+     - 0.00
+     - worst 0.032 (func ff)
+     - 9 after the ECO's incremental global route, 6 after its repair round, none after detailed route
+     - 0
+     - 857,713; SIGNOFF PASS with the frozen table and the ECO's goals (191 cells added, 98 removed, 393 nets
+       rerouted)
+   * - `release <release.rst>`_ (1.3)
+     - ``make signoff`` of 3250658 from a fresh clone, with --release: release 1.2 and the ECO on it
+     - ECO as eco_counters; release 1.2 as its release
+     - 0.00
+     - ECO 0.032, release 1.2 0.038 (func ff)
+     - as eco_counters
+     - 0
+     - 857,713; SIGNOFF PASS for both configurations, release 1.3
