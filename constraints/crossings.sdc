@@ -24,7 +24,7 @@ set_false_path -hold -from [get_clocks clk_fec] -to [crossing_ends clk_smp u_sym
 # AHB bridge: request and acknowledge are four-phase levels through synchronizers, and the held address, write
 # data and read data are stable while the level that qualifies them crosses, so each path is bounded to one
 # clk_smp period (the faster clock) and has no hold requirement
-set_max_delay 12.500 -ignore_clock_latency -from [get_clocks clk_ahb] -to [crossing_ends clk_smp u_ahb_regs]
+set_max_delay $clk_smp_period -ignore_clock_latency -from [get_clocks clk_ahb] -to [crossing_ends clk_smp u_ahb_regs]
 set_false_path -hold -from [get_clocks clk_ahb] -to [crossing_ends clk_smp u_ahb_regs]
-set_max_delay 12.500 -ignore_clock_latency -from [get_clocks clk_smp] -to [crossing_ends clk_ahb u_ahb_regs]
+set_max_delay $clk_smp_period -ignore_clock_latency -from [get_clocks clk_smp] -to [crossing_ends clk_ahb u_ahb_regs]
 set_false_path -hold -from [get_clocks clk_smp] -to [crossing_ends clk_ahb u_ahb_regs]

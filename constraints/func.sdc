@@ -23,11 +23,11 @@ source $constraints/ahb.sdc
 # the scan ports carry nothing in the functional mode, since scan_en keeps every scan flop on its functional input
 # and nothing observes scan_out; they are bounded to one clk_smp period and not held to the shift budgets
 set other_mode_ports {scan_in[*] scan_out[*]}
-set other_mode_bound 12.500
+set other_mode_bound $clk_smp_period
 source $constraints/other_mode.sdc
 
 # rst_ahb_n is timed with the bus inputs in ahb.sdc
-set reset_bounds {rst_smp_n 12.500 rst_fec_n 11.904}
+set reset_bounds [list rst_smp_n $clk_smp_period rst_fec_n 11.904]
 source $constraints/resets.sdc
 source $constraints/crossings.sdc
 source $constraints/scan_hops.sdc
