@@ -176,7 +176,7 @@ handoff-check-bad: $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_WORK
 	@if ( $(call liberty_check,$(HANDOFF_BAD),$(HANDOFF_BAD)/liberty_check) ); then \
 	    echo "handoff-check-bad: the liberty check passed a view without sym_ready"; exit 1; \
 	else echo "handoff-check-bad: the liberty check failed as expected"; fi
-	@awk '/^set_input_delay / && / -max / && /smp_data\[0\]/ { $$2 = sprintf("%.4f", $$2 + 12.5) } { print }' \
+	@awk '/^set_input_delay / && / -max / && /smp_data\[0\]/ { $$2 = sprintf("%.4f", $$2 + $(BENCH_PERIOD_NS)) } { print }' \
 	    $(HANDOFF_DIR)/$(DESIGN_TOP)_func_ss_100C_1v60.sdc > $(HANDOFF_BAD)/$(DESIGN_TOP)_func_ss_100C_1v60.sdc
 	@! cmp -s $(HANDOFF_DIR)/$(DESIGN_TOP)_func_ss_100C_1v60.sdc $(HANDOFF_BAD)/$(DESIGN_TOP)_func_ss_100C_1v60.sdc
 	@diff $(HANDOFF_DIR)/$(DESIGN_TOP)_func_ss_100C_1v60.sdc $(HANDOFF_BAD)/$(DESIGN_TOP)_func_ss_100C_1v60.sdc | cut -c1-120 || true
@@ -208,7 +208,7 @@ gate-sim: $(HANDOFF_DIR)/$(DESIGN_TOP).v $(BENCH_FILES) $(CASE_FILES)
 	@mkdir -p $(GATE_SIM_DIR)
 	@start=$$(date +%s); seed=1; failed=0; for test in $(BENCH_TESTS); do \
 	    begin=$$(date +%s); \
-	    poppy sim $(GATE_SIM_FLAGS) $(HANDOFF_DIR)/$(DESIGN_TOP).v $(BENCH_FILES) +test=$$test +seed=$$seed +period_ns=12.5 \
+	    poppy sim $(GATE_SIM_FLAGS) $(HANDOFF_DIR)/$(DESIGN_TOP).v $(BENCH_FILES) +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) \
 	        > $(GATE_SIM_DIR)/$$test.log 2>&1; \
 	    status=$$?; \
 	    result=$$(grep '^BENCH' $(GATE_SIM_DIR)/$$test.log | tail -n 1); \
@@ -233,7 +233,7 @@ gate-sim-bad: $(HANDOFF_DIR)/$(DESIGN_TOP).v $(BENCH_FILES) $(CASE_FILES)
 	awk '/^ input ahb_hready;$$/ { print " wire sym_data_cut;" } /^endmodule/ { print " assign sym_data[0] = 1'"'"'b0;" } \
 	    { sub(/\.X\(sym_data\[0\]\)\);$$/, ".X(sym_data_cut));"); print }' $< > $(GATE_SIM_DIR)/bad/$(DESIGN_TOP).v
 	@test $$(diff $< $(GATE_SIM_DIR)/bad/$(DESIGN_TOP).v | grep -c '^>') -eq 3
-	@poppy sim $(GATE_SIM_FLAGS) $(GATE_SIM_DIR)/bad/$(DESIGN_TOP).v $(BENCH_FILES) +test=workload +seed=1 +period_ns=12.5 \
+	@poppy sim $(GATE_SIM_FLAGS) $(GATE_SIM_DIR)/bad/$(DESIGN_TOP).v $(BENCH_FILES) +test=workload +seed=1 +period_ns=$(BENCH_PERIOD_NS) \
 	    > $(GATE_SIM_DIR)/bad/workload.log 2>&1; \
 	if grep -q '^BENCH FAIL' $(GATE_SIM_DIR)/bad/workload.log; then \
 	    grep -m1 '^BENCH FAIL' $(GATE_SIM_DIR)/bad/workload.log; echo "gate-sim-bad: the workload run failed as expected"; \

@@ -15,7 +15,7 @@ synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 	python3 flow/unit_cells.py $< $(SLOW_LIB) $(MACRO_LEFS)
 
 # floorplan
-$(FLOW_DIR)/floorplan/floorplan.inputs: $(SYNTH_DIR)/$(DESIGN_TOP).v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+$(FLOW_DIR)/floorplan/floorplan.inputs: $(SYNTH_DIR)/$(DESIGN_TOP).v $(PIN_SOURCE_DEF) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
     flow/power.tcl flow/liberty.tcl flow/settings.mk $(wildcard constraints/*.sdc)
 $(FLOW_DIR)/floorplan/floorplan.odb: export NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 
