@@ -21,7 +21,11 @@ MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 MACRO_LEFS := $(foreach macro,$(MACROS),$(MACRO_DIR)/lef/$(macro).lef)
 MACRO_LIBS := $(foreach macro,$(MACROS),$(FLOW_DIR)/lib/$(macro)_TT_1p8V_25C.lib)
 
-export DESIGN_TOP THREADS RTL_FILES SYNTH_DIR FLOW_DIR PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB TYPICAL_LIB FAST_LIB
+# clk_smp's period in ns for the grade being built; empty for the base grade, whose constraints give 12.5 ns
+CLK_SMP_PERIOD ?=
+BENCH_PERIOD_NS = $(or $(CLK_SMP_PERIOD),12.5)
+
+export DESIGN_TOP THREADS RTL_FILES CLK_SMP_PERIOD SYNTH_DIR FLOW_DIR PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB TYPICAL_LIB FAST_LIB
 export MACRO_LEFS MACRO_LIBS
 
 include flow/settings.mk
@@ -42,7 +46,7 @@ $(FLOW_DIR)/lib/%.lib: $(MACRO_DIR)/lib/%.lib
 # stamps change only when the content of a stage's inputs changes, so make restarts from that stage
 %.inputs: FORCE
 	@mkdir -p $(dir $@)
-	@{ echo "$(STAMP_WORDS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@{ echo "$(STAMP_WORDS)$(if $(CLK_SMP_PERIOD), clk_smp $(CLK_SMP_PERIOD) $(GRADE_SETTINGS))"; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # synthesis, layout stages and timing at placement
@@ -65,6 +69,10 @@ include tools/handoff.mk
 # functional ECO of release 1.3 on the routed database of release 1.2
 include flow/eco.mk
 include tools/eco.mk
+
+# the 84 MHz grade of release 1.4
+include flow/grade84.mk
+include tools/grade.mk
 
 # scan chain description and the shift simulation along it
 include tools/scan.mk

@@ -118,6 +118,14 @@ for {set trial $rows} {$trial <= $rows + 5} {incr trial} {
 set rows $chosen
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(ceil(max($core_area / $core_height, $least_width) / $site_width))}]
+
+# a grade that takes another's slot keeps that core, and so its die, macros and pins
+if {$::env(CORE_SIZE) ne ""} {
+    lassign $::env(CORE_SIZE) width height
+    set sites [expr {round($width / $site_width)}]
+    set rows [expr {round($height / $row_height)}]
+    set core_height [expr {$rows * $row_height}]
+}
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

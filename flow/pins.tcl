@@ -42,3 +42,41 @@ set_io_pin_constraint -pin_names $east -region right:[format %.2f $east_low]-[fo
 set_io_pin_constraint -pin_names $north -region top:[format %.2f $north_low]-[format %.2f $north_high]
 set_io_pin_constraint -pin_names $south -region bottom:[format %.2f $south_low]-[format %.2f $south_high]
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+
+# a grade that takes another's slot copies its signal pins, shape for shape, from that layout's DEF
+if {$::env(PIN_SOURCE_DEF) ne ""} {
+    set file [open $::env(PIN_SOURCE_DEF)]
+    set text [read $file]
+    close $file
+    set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+    set tech [[ord::get_db] getTech]
+    set copied 0
+    foreach statement [split $section ";"] {
+        if {![regexp {^\s*-\s+(\S+)\s+\+\s+NET\s} $statement -> name] || [string match "* SPECIAL *" $statement]} {
+            continue
+        }
+        if {![regexp {LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $statement -> \
+                  layer left bottom right top]
+            || ![regexp {(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*$} $statement -> status x y]} {
+            error "pins: pin $name of $::env(PIN_SOURCE_DEF) is not one box placed north"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pins: $name of $::env(PIN_SOURCE_DEF) is not a port of this design"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $left}] [expr {$y + $bottom}] \
+            [expr {$x + $right}] [expr {$y + $top}]
+        $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+        incr copied
+    }
+    set signals [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] \
+        {POWER|GROUND}]]
+    if {$copied != $signals} {
+        error "pins: $copied pins copied from $::env(PIN_SOURCE_DEF), $signals signal ports"
+    }
+    puts "pins: $copied signal pins copied from $::env(PIN_SOURCE_DEF)"
+}

@@ -12,6 +12,10 @@ export PLACE_AREA_GROWTH := 1.10
 export CORE_ASPECT := 1.6
 # the south macros stand flush with the core, and the pins on their die-side edges escape through this margin
 export CORE_MARGIN := 30
+# core width and height in um where a grade must fit another's slot; empty sizes the core from the cells
+export CORE_SIZE :=
+# DEF whose signal pins such a grade copies; empty places them by side
+export PIN_SOURCE_DEF :=
 export MACRO_SPACING := 60
 export MACRO_TOP_GRID := 6.9
 export MACRO_TOP_OFFSET := 0.8
