@@ -18,6 +18,9 @@ BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|inv|clkinv|dlygate4sd\d|dlymetal6s\ds
 MACRO = re.compile(r"^sky130_sram_")
 NS = 1e9
 UM = 1e6
+# on-chip variation of constraints/environment.sdc, on cells and nets alike
+LATE_DERATE = 1.05
+EARLY_DERATE = 0.95
 
 
 class CheckError(Exception):
@@ -67,6 +70,19 @@ def describe(check, kind):
     crpr = check["crpr"] * NS
     margin = check["margin"] * NS
 
+    # The late launch and early capture latencies differ by the true skew and by the derate on the branches that
+    # the two clock paths do not share (the shared part comes back as pessimism removal). Logic and wire are
+    # given without their late derate, which is listed on its own.
+    launch_nominal = launch / LATE_DERATE
+    capture_nominal = capture / EARLY_DERATE
+    split = {
+        "logic": parts["logic"] / LATE_DERATE,
+        "wire": parts["wire"] / LATE_DERATE,
+        "data_derate": (parts["logic"] + parts["wire"]) * (1.0 - 1.0 / LATE_DERATE),
+        "clock_derate": launch - launch_nominal + capture_nominal - capture - crpr,
+        "skew": launch_nominal - capture_nominal,
+    }
+
     # a setup path is limited by its largest part, a hold path by what sets the delay it must reach
     if kind == "setup":
         parts["skew"] = max(0.0, launch - capture - crpr)
@@ -106,6 +122,7 @@ def describe(check, kind):
         "startpoint": check["startpoint"],
         "endpoint": check["endpoint"],
         "crossed": ", ".join(units + macros) or "top",
+        "split": split,
     }
 
 
@@ -184,6 +201,22 @@ def path_table(title, rows):
         body.append([str(rank), f"{row['slack']:.3f}", f"{row['arrival']:.3f}", str(row["cells"]), str(row["logic"]),
                      f"{row['wire']:.0f}", f"{row['launch']:.3f}", f"{row['capture']:.3f}", row["limiter"],
                      row["startpoint"], row["endpoint"], row["crossed"]])
+    widths = [max(len(line[column]) for line in [header] + body) for column in range(len(header))]
+    for line in [header] + body:
+        lines.append("  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip())
+    return lines + [""]
+
+
+def split_table(title, rows):
+    lines = [title, ""]
+    header = ["#", "slack", "logic", "wire", "data_derate", "clock_derate", "skew", "launch", "capture", "startpoint",
+              "endpoint"]
+    body = []
+    for rank, row in enumerate(rows, 1):
+        split = row["split"]
+        body.append([str(rank), f"{row['slack']:.3f}"]
+                    + [f"{split[name]:.3f}" for name in ["logic", "wire", "data_derate", "clock_derate", "skew"]]
+                    + [f"{row['launch']:.3f}", f"{row['capture']:.3f}", row["startpoint"], row["endpoint"]])
     widths = [max(len(line[column]) for line in [header] + body) for column in range(len(header))]
     for line in [header] + body:
         lines.append("  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip())
@@ -283,6 +316,9 @@ def main():
         if abs(rows[0]["slack"] - worst) > 0.0005:
             failures.append(f"{kind} {mode} {corner}: worst listed {rows[0]['slack']:.4f}, worst slack {worst:.4f}")
         lines += path_table(f"{kind} {mode} {corner}: ten worst endpoints (ns, um)", rows)
+        if kind == "setup":
+            lines += split_table(f"{kind} {mode} {corner}: the same paths split into logic and wire without derate, "
+                                 "data and clock derate, and true skew (ns)", rows)
     lines.append(f"flow's slack report: {options.slack}")
     for kind, mode, corner in LISTS:
         index = 0 if kind == "setup" else 1
