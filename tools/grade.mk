@@ -23,7 +23,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE_VIEWS=1 ECO_VIEWS=1 CLK_SMP_PERI
     FLOW_DIR=$(GRADE_DIR)/flow SYNTH_DIR=$(GRADE_DIR)/synth RTL_FILES="$(GRADE_RTL_FILES)" \
     CHECK_DIR=$(GRADE_DIR)/checks HANDOFF_DIR=$(GRADE_DIR)/handoff $(GRADE_SETTINGS)
 
-.PHONY: grade84-sources grade84-synth grade84-place grade84-final grade84-checks grade84-handoff
+.PHONY: grade84-sources grade84-synth grade84-place grade84-final grade84-checks grade84-handoff grade84-paths
 grade84-sources: $(GRADE_SOURCE_DIR)/patched
 
 grade84-synth: $(GRADE_SOURCE_DIR)/patched
@@ -35,6 +35,9 @@ grade84-place: $(GRADE_SOURCE_DIR)/patched $(GRADE_PIN_SOURCE)
 grade84-final: $(GRADE_SOURCE_DIR)/patched $(GRADE_PIN_SOURCE)
 	@$(GRADE_MAKE) final gds final_timing
 
+grade84-paths: grade84-final
+	@$(GRADE_MAKE) clocks worst-paths
+
 grade84-checks: grade84-final
 	@$(GRADE_MAKE) clocks reset-x scan-shift-routed loop-latency reset-timing
 
@@ -42,4 +45,22 @@ grade84-handoff: grade84-final
 	@$(GRADE_MAKE) BENCH_FILES="$(addprefix $(GRADE_SOURCE_DIR)/,$(BENCH_FILES))" \
 	    CASE_FILES="$(wildcard $(GRADE_SOURCE_DIR)/tests/cases/*/*.hex)" \
 	    handoff handoff-check handoff-check-bad gate-sim gate-sim-bad
+	@$(MAKE) --no-print-directory grade84-slot
+
+# the grade's abstract against release 1.3's: size, every pin's direction, use and shapes, supply pins included;
+# then the same check on a copy with one met5 supply stripe moved by 0.02 um, which must fail
+GRADE_SLOT_LEF := $(ECO_DIR)/handoff/$(DESIGN_TOP).lef
+GRADE_LEF := $(GRADE_DIR)/handoff/$(DESIGN_TOP).lef
+
+.PHONY: grade84-slot
+grade84-slot: flow/slot_check.py
+	@$(ECO_MAKE) $(GRADE_SLOT_LEF)
+	python3 flow/slot_check.py $(GRADE_SLOT_LEF) $(GRADE_LEF)
+	@mkdir -p $(GRADE_DIR)/handoff/work/slot_bad
+	awk '!moved && /^ *RECT / && previous ~ /LAYER met5/ { $$3 = sprintf("%.2f", $$3 + 0.02); moved = 1 } \
+	    { previous = $$0; print }' $(GRADE_LEF) > $(GRADE_DIR)/handoff/work/slot_bad/$(DESIGN_TOP).lef
+	@! cmp -s $(GRADE_LEF) $(GRADE_DIR)/handoff/work/slot_bad/$(DESIGN_TOP).lef
+	@if python3 flow/slot_check.py $(GRADE_SLOT_LEF) $(GRADE_DIR)/handoff/work/slot_bad/$(DESIGN_TOP).lef; then \
+	    echo "grade84-slot: the check passed an abstract with a supply stripe moved"; exit 1; \
+	else echo "grade84-slot: failed as expected on the moved supply stripe"; fi
 endif
