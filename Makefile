@@ -92,7 +92,7 @@ signoff-function:
 # continuous integration: sign-off of the sources and of the ECO's patched sources, the flow through placement with
 # its checks, the equivalence of its netlist, the early sign-off of the placed design, and the project's own checks,
 # each with a broken input
-CI_STEPS := place signoff-function signoff-eco-function flow-checks flow-checks-bad check equivalence early \
+CI_STEPS := place signoff-function signoff-eco-function signoff-grade84-function flow-checks flow-checks-bad check equivalence early \
     scan-shift scan-shift-bad loop-latency loop-latency-bad reset-x reset-x-bad
 
 # a failing step whose name is a key of signoff/pending is a listed miss: it is run and reported, with its reason,
@@ -110,16 +110,17 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off of release 1.2's routed design and then of the functional ECO on it, each followed by the
-# project's own checks (for the ECO also its hand-off views, their checks and the bench on its timing netlist); one
-# sign-off runs at a time, since each takes most of the machine's memory
+# the whole sign-off of release 1.2's routed design, of the functional ECO on it and of the 84 MHz grade, each
+# followed by the project's own checks (for the ECO and the grade also their hand-off views, their checks and the
+# bench on their timing netlists); one sign-off runs at a time, since each takes most of the machine's memory
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-release signoff-eco signoff-eco-function
-signoff: final gds final_timing eco-final
+.PHONY: signoff-release signoff-eco signoff-eco-function signoff-grade84 signoff-grade84-function
+signoff: final gds final_timing eco-final grade84-final
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-grade84 || status=1; \
 	exit $$status
 
 signoff-release: final gds final_timing
@@ -138,6 +139,16 @@ signoff-eco: eco-final
 signoff-eco-function: eco-sources
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench --out build/signoff/eco-function
 
+signoff-grade84: grade84-final eco-final
+	@status=0; \
+	signoff run signoff/$(DESIGN_TOP)_84.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade84-checks grade84-handoff || status=1; \
+	exit $$status
+
+# the grade's RTL and bench at its clk_smp period, for CI
+signoff-grade84-function: grade84-sources
+	signoff run signoff/$(DESIGN_TOP)_84.toml --only lock,design,bench --out build/signoff/grade84-function
+
 # picture of the placed design
 runs/placed.png: $(FLOW_DIR)/detail_place/detail_place.odb flow/picture.py
 	klayout -zz -r flow/picture.py -rd def_file=$(FLOW_DIR)/detail_place/detail_place.def \
@@ -151,6 +162,11 @@ runs/congestion.png: $(FLOW_DIR)/global_route/global_route.odb flow/unit_picture
 	klayout -zz -r flow/unit_picture.py -rd def_file=$(FLOW_DIR)/cts_repair/cts_repair.def \
 	    -rd congestion=$(FLOW_DIR)/global_route/congestion_repaired.rpt \
 	    -rd lefs="$(SC_LEF) $(MACRO_LEFS)" -rd out=$@ -rd width=800 -rd height=530
+
+# picture of the 84 MHz grade's routed design
+runs/grade84.png: build/grade84/flow/final/$(DESIGN_TOP).def flow/routed_picture.py
+	klayout -zz -r flow/routed_picture.py -rd def_file=$< -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd out=$@ \
+	    -rd width=1000 -rd height=640
 
 # the area that the functional ECO changed, its cells in red and the counters that they feed in blue
 runs/eco.png: build/eco/flow/final/$(DESIGN_TOP).def flow/eco_picture.py

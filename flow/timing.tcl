@@ -56,3 +56,5 @@ foreach path [lrange [lsort -real -command {apply {{a b} {expr {[get_property $a
 close $output
 
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $::env(FLOW_DIR)/detail_place/paths_$mode.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format json \
+    > $::env(FLOW_DIR)/detail_place/paths_$mode.json

@@ -75,12 +75,15 @@ def describe(check, kind):
     # given without their late derate, which is listed on its own.
     launch_nominal = launch / LATE_DERATE
     capture_nominal = capture / EARLY_DERATE
+    begin = start["arrival"] * NS - launch
     split = {
+        "start": begin / LATE_DERATE,
         "logic": parts["logic"] / LATE_DERATE,
         "wire": parts["wire"] / LATE_DERATE,
-        "data_derate": (parts["logic"] + parts["wire"]) * (1.0 - 1.0 / LATE_DERATE),
+        "data_derate": (begin + parts["logic"] + parts["wire"]) * (1.0 - 1.0 / LATE_DERATE),
         "clock_derate": launch - launch_nominal + capture_nominal - capture - crpr,
         "skew": launch_nominal - capture_nominal,
+        "setup": margin,
     }
 
     # a setup path is limited by its largest part, a hold path by what sets the delay it must reach
@@ -209,14 +212,15 @@ def path_table(title, rows):
 
 def split_table(title, rows):
     lines = [title, ""]
-    header = ["#", "slack", "logic", "wire", "data_derate", "clock_derate", "skew", "launch", "capture", "startpoint",
-              "endpoint"]
+    header = ["#", "slack", "start", "logic", "wire", "data_derate", "clock_derate", "skew", "setup", "total",
+              "launch", "capture", "startpoint", "endpoint"]
     body = []
     for rank, row in enumerate(rows, 1):
         split = row["split"]
         body.append([str(rank), f"{row['slack']:.3f}"]
-                    + [f"{split[name]:.3f}" for name in ["logic", "wire", "data_derate", "clock_derate", "skew"]]
-                    + [f"{row['launch']:.3f}", f"{row['capture']:.3f}", row["startpoint"], row["endpoint"]])
+                    + [f"{split[name]:.3f}" for name in ["start", "logic", "wire", "data_derate", "clock_derate", "skew",
+                                                          "setup"]]
+                    + [f"{row['slack'] + sum(split.values()):.3f}", f"{row['launch']:.3f}", f"{row['capture']:.3f}", row["startpoint"], row["endpoint"]])
     widths = [max(len(line[column]) for line in [header] + body) for column in range(len(header))]
     for line in [header] + body:
         lines.append("  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip())
@@ -276,13 +280,30 @@ def hop_summary(hops, clocks, local_skew):
     return lines
 
 
+def split_only(path):
+    checks = [check for check in read_json(path) if check["path_group"] != "asynchronous"]
+    rows = [describe(check, "setup") for check in worst_paths(checks, 10)]
+    if not rows:
+        raise CheckError(f"{path}: no setup paths")
+    lines = path_table(f"setup: ten worst endpoints of {path} (ns, um)", rows)
+    lines += split_table("the same paths split into launch cell, logic and wire without derate, data and clock "
+                         "derate, true skew and setup time (ns)", rows)
+    print("\n".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--paths", type=Path, required=True)
-    parser.add_argument("--slack", type=Path, required=True)
-    parser.add_argument("--clocks", type=Path, required=True)
-    parser.add_argument("--local-skew", type=float, required=True)
+    parser.add_argument("--split", type=Path, help="print the worst setup paths of one path report and stop")
+    parser.add_argument("--paths", type=Path)
+    parser.add_argument("--slack", type=Path)
+    parser.add_argument("--clocks", type=Path)
+    parser.add_argument("--local-skew", type=float)
     options = parser.parse_args()
+    if options.split:
+        split_only(options.split)
+        return
+    if None in (options.paths, options.slack, options.clocks, options.local_skew):
+        parser.error("--paths, --slack, --clocks and --local-skew are needed")
     failures = []
 
     # each session's worst slack against the flow's report, setup at ss and hold at every corner
@@ -317,8 +338,9 @@ def main():
             failures.append(f"{kind} {mode} {corner}: worst listed {rows[0]['slack']:.4f}, worst slack {worst:.4f}")
         lines += path_table(f"{kind} {mode} {corner}: ten worst endpoints (ns, um)", rows)
         if kind == "setup":
-            lines += split_table(f"{kind} {mode} {corner}: the same paths split into logic and wire without derate, "
-                                 "data and clock derate, and true skew (ns)", rows)
+            lines += split_table(f"{kind} {mode} {corner}: the same paths split into launch cell, logic and wire "
+                                 "without derate, data and clock derate, true skew and setup time (ns); with the "
+                                 "slack they add up to the period less the uncertainty", rows)
     lines.append(f"flow's slack report: {options.slack}")
     for kind, mode, corner in LISTS:
         index = 0 if kind == "setup" else 1
