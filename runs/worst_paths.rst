@@ -31,8 +31,38 @@ Every one of the ten is limited by logic depth and stays inside one unit: the ca
 the correlator's group sums from the tap-sign registers. The longest wire, 938 um, is on a correlator path from a
 tap-sign register to a group sum of the I half; the tap signs fan out to both halves of the filter, and the path
 stays inside the correlator's area. No path crosses the band between units or passes an SRAM, so none points at the
-floorplan. The capture latency is 0.32 to 0.50 ns below the launch latency on all ten, which costs them that much.
-The sign-off command's own worst setup figure is 0.427 ns; it counts the port budgets from the mean clock arrival.
+floorplan. The sign-off command's own worst setup figure is 0.427 ns; it counts the port budgets from the mean clock
+arrival.
+
+The late launch latency is 0.32 to 0.50 ns above the early capture latency on all ten. An earlier version of this
+record read that difference as skew. Most of it is the on-chip variation of the constraints (cell and net delays
+times 1.05 late and 0.95 early) on the clock branches that launch and capture do not share: the timer removes the
+shared part's share as pessimism, and the rest stays. The report now splits each path into the launch cell's
+clock-to-output, logic and wire without derate, the late derate of the data path, the clock derate on the unshared
+branches, the true skew (nominal launch less nominal capture latency) and the setup time; with the slack they add
+up to the period less the uncertainty, 12.125 ns. The split below is of ``make worst-paths`` on release 1.2's
+layout as rebuilt at f355fd5, byte for byte the routed DEF of release 1.3's release run; its slacks are those of the
+list above:
+
+::
+
+    #   slack  start  logic  wire   data_derate  clock_derate  skew   setup  total   endpoint
+    1   0.272  0.733  9.192  0.853  0.539        0.073         0.014  0.444  12.120  u_tracker.u_carrier.deriv_i_sin[18]
+    2   0.353  0.905  8.701  0.934  0.527        0.218         0.031  0.461  12.129  u_corr_mf.group_sum[1][0][2][7]
+    3   0.362  0.761  8.558  1.232  0.528        0.192         0.014  0.474  12.121  u_corr_mf.group_sum[0][0][2][7]
+    4   0.380  0.851  8.608  0.905  0.518        0.224         0.178  0.461  12.124  u_corr_mf.group_sum[1][2][2][7]
+    5   0.394  0.902  8.618  0.992  0.526        0.169         0.066  0.462  12.129  u_corr_mf.group_sum[1][0][3][7]
+    6   0.410  0.902  8.618  0.954  0.524        0.168         0.076  0.475  12.127  u_corr_mf.group_sum[0][0][3][7]
+    7   0.415  0.851  8.597  0.887  0.517        0.224         0.178  0.461  12.129  u_corr_mf.group_sum[1][1][2][7]
+    8   0.423  0.732  8.545  1.254  0.527        0.168         0.017  0.463  12.130  u_corr_mf.group_sum[0][3][2][7]
+    9   0.431  0.696  8.556  1.276  0.526        0.169         0.002  0.470  12.128  u_corr_mf.group_sum[1][3][3][4]
+    10  0.434  0.765  8.562  1.148  0.524        0.196         0.026  0.469  12.123  u_corr_mf.group_sum[0][3][1][7]
+
+The clock derate is 0.07 ns on the derotator path, whose registers share most of their branch, and 0.17 to 0.22 ns
+on the correlator paths, whose tap-sign registers and group sums lie up to 940 um apart. The true skew is 0.002 to
+0.178 ns, and above 0.08 ns only on paths 4 and 7. A perfectly balanced tree would therefore give back at most
+0.18 ns, on those two paths, and nothing on the derotator path, which stays limited by its 9.2 ns of logic. The data
+derate, 0.52 to 0.54 ns a path, is the largest share that no clock change reaches.
 
 Hold, func, ff
 --------------
