@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements alone, in three passes (ordinary operation; limits, errors and mode
-changes; budgets), and again in a second reading of the plan. Each row gives the failing case that was shown, its
-severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their
-plusargs (see tb/), flow runs by their record in runs/.
+changes; budgets), and again in a second reading of the plan. The plan and limits of the 84 MHz grade were reviewed
+in the same way against the requirements and release 1.3's records (rows G). Each row gives the failing case that
+was shown, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named
+by their plusargs (see tb/), flow runs by their record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +139,37 @@ plusargs (see tb/), flow runs by their record in runs/.
      - Headers carry a sequence number; the formatter lists the bursts that may still be in the FIFO and writes an
        abort header for each after a flush.
      - bench run ``reset_fec`` (complete bursts and part of one in the FIFO, then rst_fec_n, then one abort header each)
+   * - G1
+     - The budget took the 0.32 to 0.50 ns between launch and capture latency on release 1.3's worst setup paths
+       for skew that balancing would take back. Most of it is the 5% late and early derate on the unshared clock
+       branches (3.166 ns x 1.05 against x 0.95 is 0.317 ns), and the true skew is 0.003 to 0.18 ns. With the skew
+       removed, at 84 MHz the derotator path still reads -0.29 ns and the correlator paths down to -0.20 ns.
+     - serious
+     - The budget counts the derate apart from the skew. The 0.578 ns is recovered by a shorter clk_smp tree,
+       shorter correlator wires from the tap-sign registers that feed both filter halves, and delay-driven synthesis
+       and sizing of the carrier derotator, planned path by path.
+     - the grade's first placement and first route, with each worst path split into logic, wire, derate and skew
+       (runs/grade84_budget.rst)
+   * - G2
+     - Sign-off runs the bench at clk_smp's period, 11.904 ns in the grade. There the ``search`` run's sweep of a
+       counter clear across a counting edge, aimed for 12.5 ns, lands one coincident clear in 24 trials and fails,
+       so bench, gate-level simulation and mutants all fail, and release 1.3's bench may not change.
+     - serious
+     - Release 1.3's bench is kept. The grade applies one more bench patch, which takes the sweep's aim from the
+       clk_smp period and removes or loosens no check.
+     - the grade's bench at 11.904 ns and release 1.3's at 12.5 ns, each kind of trial landing at least once at both
+       (runs/grade84_bench.rst)
+   * - G4
+     - A throughput limit of 79.8 Mbaud (76.0 x 84/80) lay below the grade's rate of 336 MS/s / 4.2 = 80.0 Mbaud,
+       so a build that lost one symbol slot in 400 would pass.
+     - minor
+     - The limit is 80.0 Mbaud.
+     - the workload run of the grade's bench (figure bench_burst_mbaud of signoff/alyssum_sync_84.toml)
+   * - G5
+     - The die-area limit bounds the area only. A die of 2,400 x 1,370 um passes it and does not fit release 1.3's
+       slot in the top, and sign-off has no width or height figure.
+     - minor
+     - The grade's sign-off configuration holds ports, pins, pin order and outline to release 1.3's routed layout,
+       and its abstract view, met5 supply pins included, is compared with release 1.3's.
+     - the [frozen] check of signoff/alyssum_sync_84.toml (ports, pins, pin order and outline against release 1.3's
+       routed layout) and the hand-off check's comparison of the grade's abstract with release 1.3's

@@ -4,6 +4,8 @@ Alyssum-SYNC interface
 This document gives what is seen at the ports of ``alyssum_sync`` and at its registers, with the outcome wherever
 two requests meet on one address or resource. Word formats, the register map and the correlator's decision are in
 the specification (doc/plan.rst), sections Descriptor, Correlator, Formatter and output words, and Register map.
+The block has two speed grades, which differ at the ports only in the ``clk_smp`` period, 12.5 ns in the base grade
+and 11.904 ns in the 84 MHz grade. Times that follow from ``clk_smp`` cycles are given for both.
 
 Ports
 -----
@@ -20,7 +22,7 @@ Ports
      - in
      - 1, 1
      -
-     - sample clock (80 MHz) and its active-low reset
+     - sample clock (80 MHz, or 84 MHz in the 84 MHz grade) and its active-low reset
    * - ``smp_valid``, ``smp_data``
      - in
      - 1, 64
@@ -126,22 +128,35 @@ registers, and ``ahb_hrdata`` is valid in the completing cycle of a read. Writes
 write is done on ``clk_smp``.
 
 An accepted transfer crosses to ``clk_smp`` through a four-phase request and acknowledge with held address and data.
-Wait states, at 20 ns and 12.5 ns clock periods:
+The request is launched at the ``clk_ahb`` edge after the one that accepts the transfer. The register side
+acknowledges a register access at the fourth ``clk_smp`` edge after the launch, a table write at the fifth and a
+table read at the eighth, and the response follows at the third ``clk_ahb`` edge after the acknowledge. A transfer
+directly after another bridged transfer is launched two ``clk_ahb`` edges later, once the previous acknowledge has
+been seen to fall. With ``clk_ahb`` at 20 ns and ``clk_smp`` at 12.5 ns (base grade) or 11.904 ns (84 MHz grade),
+the wait states are:
 
 .. list-table::
    :header-rows: 1
 
    * - access
-     - wait states, isolated
-     - directly after another bridged transfer
+     - isolated, base grade
+     - isolated, 84 MHz grade
+     - directly after another bridged transfer, base grade
+     - directly after another bridged transfer, 84 MHz grade
    * - register read or write
      - 5 to 6
+     - 5 to 6
+     - 7 to 8
      - 7 to 8
    * - table write
      - 6 to 7
+     - 6
      - 8 to 9
+     - 8
    * - table read
      - 8
+     - 8
+     - 10
      - 10
 
 Each synchronizer may add one cycle of its clock. A table access adds one ``clk_smp`` cycle for each cycle in which
@@ -211,7 +226,11 @@ release is taken, and the rest of the bus side two edges later. ``rst_ahb_n`` mu
        after the reset; a table write may or may not have landed before it.
      - ``desc_ready`` rises two ``clk_smp`` edges after the release at the earliest, and a descriptor offered in the
        first cycle after the release waits for it. AHB transfers accepted less than 190 ns after the release get
-       ERROR, those from 255 ns on complete normally (the register side waits 10 ``clk_smp`` cycles after release).
+       ERROR, those from 255 ns on complete normally (182.8 ns and 246.7 ns in the 84 MHz grade). The register side
+       waits 10 ``clk_smp`` cycles after its reset synchronizer releases it and is ready at the 13th ``clk_smp``
+       edge after the release, and the bus side takes a transfer normally from the third ``clk_ahb`` edge after
+       that. The lower bound is 12 ``clk_smp`` and 2 ``clk_ahb`` periods. The upper bound, 14 ``clk_smp`` and 4
+       ``clk_ahb`` periods, allows one more cycle at each synchronizer.
    * - ``rst_fec_n``
      - ``sym_valid`` low at once. The ``clk_smp`` side flushes its write side, drops the running burst and holds new
        bursts back.
@@ -223,6 +242,7 @@ release is taken, and the rest of the bus side two edges later. ``rst_ahb_n`` mu
        presented while ``rst_ahb_n`` is low is ignored, so its data phase ends at the next edge with OKAY, a write
        changes nothing and ``ahb_hrdata`` is not valid. Registers, tables and traffic are unaffected.
      - A transfer is accepted in the first cycle and launched at the fourth ``clk_ahb`` edge after the release, so it
-       has two wait states more than an isolated access (7 to 8 for a register, 10 for a table read), or more while an
-       access cut by the reset still waits for a table port. One presented in the second cycle has one wait state
-       more than an isolated access (6 to 7 for a register), and from the third cycle on the isolated counts hold.
+       has two wait states more than an isolated access (7 to 8 for a register, 10 for a table read, in both grades),
+       or more while an access cut by the reset still waits for a table port. One presented in the second cycle has
+       one wait state more than an isolated access (6 to 7 for a register, in both grades), and from the third cycle
+       on the isolated counts hold.

@@ -344,6 +344,13 @@ Clocks, modes and resets
      - func
      - 3.5 ns
      - 0.6 ns
+   * - clk_smp, 84 MHz grade
+     - 11.904 ns
+     - 0.357 ns
+     - 0.050 ns
+     - func
+     - 3.5 ns
+     - 0.6 ns
    * - clk_fec
      - 11.904 ns
      - 0.357 ns
@@ -765,3 +772,106 @@ for the descriptor path, and on clk_fec 6.1 ns from the output register to ``sym
 at the boundary, so these paths hold a register and a buffer. ``rst_ahb_n`` has 20.0 - 11.0 - 0.6 = 8.4 ns, less
 the recovery time, to reach the reset pins of the response registers, and its removal check asks that the path be
 longer than the clock latency at those registers plus the removal time and the hold uncertainty.
+
+Speed grade at 84 MHz
+---------------------
+
+A second grade of the block serves a converter at 336 MS/s over the same four lanes, for carriers up to 80.0 Mbaud
+at 4.2 samples per symbol. It runs ``clk_smp`` at 84.0 MHz, a period of 11.904 ns with a setup uncertainty of
+0.357 ns (3%). ``clk_fec`` stays at 84 MHz, ``clk_ahb`` at 50 MHz and ``scan_clk`` at 25 MHz. The port delays are
+the neighbours' and do not change. The grade has the RTL of release 1.3 and its testbench with one more bench patch,
+so behaviour counted in ``clk_smp`` cycles is the same in both grades. Its layout is a new implementation inside
+release 1.3's outline, with the same die and core, signal pins, pin order and met5 supply pins, so that the top can
+place either grade in the same slot. Release 1.3 stays as it is and is the base grade.
+
+.. list-table:: figures that differ between the grades
+   :header-rows: 1
+
+   * - figure
+     - base grade
+     - 84 MHz grade
+   * - ``clk_smp`` period, setup uncertainty
+     - 12.500 ns, 0.375 ns
+     - 11.904 ns, 0.357 ns
+   * - sample rate over four lanes
+     - 320 MS/s
+     - 336 MS/s
+   * - symbol rate at 4.2 to 16.8 samples per symbol
+     - 76.2 to 19.0 Mbaud
+     - 80.0 to 20.0 Mbaud
+   * - workload throughput at 4.2 samples per symbol, at least
+     - 76.0 Mbaud
+     - 80.0 Mbaud
+   * - power of each SRAM in the static IR-drop check
+     - 4.0 mW
+     - 4.2 mW
+
+The other targets are the base grade's: hold at ss, tt and ff in both modes, hold buffers under 8% of the
+standard-cell area, insertion delay at most 3.5 ns on ``clk_smp`` and ``clk_fec`` and 4.0 ns on ``clk_ahb``, skew
+at most 0.6 ns on ``clk_smp`` and 0.8 ns on the other clocks, a static IR drop of at most 2% per rail, a timing loop
+of at most 8 cycles, recovery and removal of ``rst_ahb_n``, eight scan chains and the four-state reset simulation.
+The die area is limited to the base grade's 3,300,000 um2 and the design to 74,000 cells.
+
+Setup budget. A path on ``clk_smp`` has 12.500 - 11.904 = 0.596 ns less period and 0.375 - 0.357 = 0.018 ns less
+uncertainty than in the base grade, and loses 0.578 ns of slack. Timed at 11.904 ns, release 1.3's layout would read
+about 0.427 - 0.578 = -0.15 ns at func ss by sign-off and 0.272 - 0.578 = -0.31 ns on the worst internal path of the
+flow's own report, which runs through the carrier derotator.
+
+On release 1.3's ten worst setup paths the launch latency exceeds the capture latency by 0.32 to 0.50 ns. Most of
+that is the 5% late and early derate on the clock branches that launch and capture do not share. At the ss
+insertion delay of 3.166 ns it amounts to 3.166 x 1.05 - 3.166 x 0.95 = 0.317 ns, and the true skew on these paths
+is only 0.003 to 0.18 ns. Balancing the tree therefore recovers at most about 0.18 ns, on two correlator paths.
+With the skew removed entirely, the derotator path would still read -0.29 ns and the correlator paths down to
+-0.20 ns. The 0.578 ns is recovered instead by three means, planned path by path from the grade's first synthesis:
+
+- A shorter ``clk_smp`` tree. Each nanosecond of unshared insertion delay costs about 0.1 ns of derate.
+- Shorter correlator wires. The tap-sign registers feed both halves of the filter, and the worst correlator paths
+  carry 470 to 940 um of wire. The two halves are placed together, or the registers are copied for each half.
+- Delay-driven synthesis and sizing of the carrier derotator, whose worst path holds 25 logic cells. Synthesis at
+  the new period is expected to restructure part of it by itself.
+
+Ports. The neighbours' delays leave 11.904 - 5.0 = 6.9 ns of the period inside the block for the sample inputs and
+11.904 - 6.9 = 5.0 ns for the descriptor ports. Less the uncertainty, the sample path into the input-stage registers
+has 11.904 - 5.0 - 0.357 = 6.5 ns (7.1 ns in the base grade) and the descriptor path 11.904 - 6.9 - 0.357 = 4.6 ns
+(5.2 ns). The budgets on ``clk_fec`` (6.1 ns to ``sym_data``) and ``clk_ahb`` (8.4 ns for ``rst_ahb_n``) are those
+of the base grade.
+
+SRAM reads. A read on ``clk_smp`` has half a period for the macro's output path, 11.904 / 2 = 5.95 ns against
+6.25 ns in the base grade. The FIFO's reads on ``clk_fec`` keep 5.95 ns in both grades.
+
+Throughput and margins. At 4.2 samples per symbol the tracker delivers at most 336 / 4.2 = 80.0 Mbaud.
+``clk_fec`` moves one word a cycle at 84 MHz, 5% above that rate. The lag limit leaves 145 cycles for a stalled
+decoder at SPS 16.8, which is 1.7 us at 11.904 ns (1.8 us in the base grade). At 80.0 Mbaud the FIFO's 512 words
+hold 6.4 us of symbols (6.7 us at 76.2 Mbaud).
+
+Figures at the bus that follow from ``clk_smp`` cycles are given for both grades in the Alyssum-SYNC interface,
+sections AHB-Lite and Resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - from
+     - base grade
+     - 84 MHz grade
+   * - bus access after the release of ``rst_smp_n``, ERROR when accepted earlier than
+     - 12 ``clk_smp`` and 2 ``clk_ahb`` periods
+     - 190 ns
+     - 182.8 ns
+   * - bus access after the release of ``rst_smp_n``, normal when accepted from
+     - 14 ``clk_smp`` and 4 ``clk_ahb`` periods
+     - 255 ns
+     - 246.7 ns
+   * - table write, wait states isolated and directly after another bridged transfer
+     - acknowledge at the fifth ``clk_smp`` edge after the launch
+     - 6 to 7, 8 to 9
+     - 6, 8
+
+Register accesses (5 to 6 wait states isolated, 7 to 8 after another) and table reads (8 and 10) wait the same in
+both grades.
+
+Testbench. Release 1.3's ``search`` run sweeps a counter clear across a counting edge with an aim set for a 12.5 ns
+``clk_smp`` period. At 11.904 ns it lands one coincident clear in 24 trials and fails, and sign-off would then fail
+its bench, gate-level simulation and mutants together. The grade's bench patch takes the sweep's aim from the
+``clk_smp`` period, so that each kind of trial lands at both 12.5 and 11.904 ns. The patch adds checks and removes or
+loosens none, and release 1.3's bench is kept as it is.
