@@ -152,8 +152,9 @@ by their plusargs (see tb/), flow runs by their record in runs/.
        (runs/grade84_budget.rst)
    * - G2
      - Sign-off runs the bench at clk_smp's period, 11.904 ns in the grade. There the ``search`` run's sweep of a
-       counter clear across a counting edge, aimed for 12.5 ns, lands one coincident clear in 24 trials and fails,
-       so bench, gate-level simulation and mutants all fail, and release 1.3's bench may not change.
+       counter clear across a counting edge, aimed for 12.5 ns, lands no clear and one write without CLEAR_COUNTS
+       on the counting edge in its 24 trials and fails, so bench, gate-level simulation and mutants all fail, and
+       release 1.3's bench may not change.
      - serious
      - Release 1.3's bench is kept. The grade applies one more bench patch, which takes the sweep's aim from the
        clk_smp period and removes or loosens no check.

@@ -871,7 +871,11 @@ Register accesses (5 to 6 wait states isolated, 7 to 8 after another) and table 
 both grades.
 
 Testbench. Release 1.3's ``search`` run sweeps a counter clear across a counting edge with an aim set for a 12.5 ns
-``clk_smp`` period. At 11.904 ns it lands one coincident clear in 24 trials and fails, and sign-off would then fail
-its bench, gate-level simulation and mutants together. The grade's bench patch takes the sweep's aim from the
-``clk_smp`` period, so that each kind of trial lands at both 12.5 and 11.904 ns. The patch adds checks and removes or
+``clk_smp`` period. A bus write reaches the register side 7 or 8 ``clk_smp`` edges after the edge the bench counts
+from at 12.5 ns, and 7, 8 or 9 at 11.904 ns, where the two clocks' phases no longer repeat within the sweep. At
+11.904 ns the run lands no clear and one write without CLEAR_COUNTS on the counting edge in its 24 trials and
+fails, and sign-off would then fail its bench, gate-level simulation and mutants together. The grade's bench patch
+takes the period from the bench's ``period_ns`` argument, measures the ``clk_ahb`` period, and starts each trial
+write at the ``clk_ahb`` edge that lands it on the aimed ``clk_smp`` edge, so that each kind of trial lands at both
+12.5 and 11.904 ns. The patch adds checks and removes or
 loosens none, and release 1.3's bench is kept as it is.

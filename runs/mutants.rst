@@ -110,3 +110,87 @@ Four survivors remain:
      - bit 15 of MISSES' increment stuck at 0
      - MISSES would have to pass 0x7FFF, 32,768 miss headers at about 39 cycles each (1.3 million cycles); the wrap
        run takes it to 0x108, and saturation is checked on HEADERS and ABORTS
+
+84 MHz grade
+------------
+
+The grade's configuration (``signoff/alyssum_sync_84.toml``) has no keep list, so its 30 and 20 mutants are drawn
+over the whole design, in release 1.3's RTL as ``make grade84-sources`` patches it under ``build/grade84/src``. The
+bench is release 1.3's with the grade's own patch (``grade84/bench.patch``), twelve runs at a clk_smp period of
+11.904 ns. The patch reads the cases from the grade's copy and aims the search run's counter trials from the clk_smp
+period. The trial write is started at the clk_ahb edge that lands it on the aimed clk_smp edge, counting the three
+clk_ahb edges to the launch, the two synchronizer stages and the register side's two edges. It adds one check, that
+the located clears fall both before and after the counting edge.
+
+The run ``signoff run signoff/alyssum_sync_84.toml --only design,bench,coverage,mutants``, on the sources that
+``make grade84-sources`` makes from commit d5acdaa with ``grade84/bench.patch`` added, caught 29 of 30 and 18 of 20
+(96.7% and 90.0%, bars 26 and 14), with 98.5% of lines and 97.2% of branches covered. The draw is the one of release
+1.2, because it is made from each expression's text and the counter patch touches only ``ahb_register_side``. Its
+three survivors are the same as there, and none of them can be seen at the ports. Their causes rest on the protocol
+and on cycle counts inside clk_smp, so the shorter period leaves them as they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why it stays
+   * - 7
+     - ``sym_format``: the end address of a listed burst is also written in the flush cycle
+     - an end address is read only while its entry is closed, a flush clears every closed bit, and an entry is
+       closed again only together with a new end address
+   * - 96
+     - ``trk_ctrl``: the tail of a flushed burst is dropped for one cycle instead of until the pipeline is empty
+     - the symbols still in flight arrive within 6 cycles, while the flush holds the formatter for about 20 cycles
+       as it walks its list, and the formatter ignores them there
+   * - 97
+     - ``corr_peak``: the delay-line length is loaded in every cycle but the take
+     - the length differs only if SPS changes during a search or in the cycle before a take, and the specification
+       allows SPS to change only while no descriptor is queued or running
+
+The two drift-table survivors of the ECO's draw are not in this draw. Neither can be seen at the ports either, so
+the patch has no test for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no test shows it
+   * - 11
+     - the drift table's read port enabled in every cycle
+     - The wrapper registers the word of port 1 at every edge, and the tracker takes that register at the edge after
+       the one that loaded its own read. An extra read before that one is overwritten by it, and a later one reaches
+       the register only after the tracker has taken it. A bus write or write-back of the entry never meets the
+       tracker's read in one cycle, since both wait for it. The word used is therefore the one read, with the mutant
+       as without, even when the entry is written between the read and its use.
+   * - 19
+     - a write-back waits while the tracker reads another drift entry, and goes ahead while it reads the same one
+     - The tracker never reads the entry of a write-back that is pending or being captured, because that seed is
+       forwarded from the write-back register (Alyssum-SYNC interface, Shared resources), so the second case cannot
+       occur. The first delays a write-back by one clk_smp cycle. Bus accesses to the drift table wait for it and
+       seeds of its terminal are forwarded until it lands, so only the wait states of a table access move, and the
+       specification sets no upper bound on them while a write-back is pending.
+
+The search run's trials at the edge of a count, from the same bench and sources at both periods (the twelve runs in
+Verilator, and the same counts in the four-state simulator):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_smp period
+     - clears at the count
+     - writes without CLEAR_COUNTS at the count
+     - located clears before / after the count
+   * - 12.5 ns
+     - 2 of 14
+     - 1 of 10
+     - 5 / 7
+   * - 11.904 ns
+     - 1 of 14
+     - 4 of 10
+     - 6 / 7
+
+At 11.904 ns release 1.3's bench lands no clear at the count and one write without CLEAR_COUNTS, of 24 trials, and
+fails there. The patched bench with the three clk_ahb edges left out of its aim lands every clear after the count and
+fails ``trial_totals`` at both periods.

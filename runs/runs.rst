@@ -200,3 +200,28 @@ Runs
      - as eco_counters
      - 0
      - 857,713; SIGNOFF PASS for both configurations, release 1.3
+   * - `grade84_budget <grade84_budget.rst>`_ (release 1.3 at 11.904 ns)
+     - release 1.3's routed layout timed with clk_smp at 11.904 ns by the flow's final timing script
+     - func ss -0.306 (flow's report)
+     - not kept
+     - not timed
+     - as release 1.3
+     - as release 1.3
+     - as release 1.3
+   * - `grade84_budget <grade84_budget.rst>`_ (first layout of the grade)
+     - final views and GDS, core sized from the cells: die 2,261.36 x 1,468.80 um, outside release 1.3's slot
+     - func ss 0.137 (flow's report)
+     - 0.00
+     - worst 0.062 (func ff, flow's report)
+     - not kept
+     - router 0
+     - not kept; discarded for its outline and pin order
+   * - `grade84_budget <grade84_budget.rst>`_ (the grade in release 1.3's slot)
+     - final views and GDS with release 1.3's core and signal pins; sign-off's timing and frozen groups
+     - func ss 0.111 (flow), 0.288 (sign-off); tt 3.413, ff 3.858; shift ss 15.419 (flow)
+     - 0.00
+     - 0.055 (sign-off); flow func 0.160 / 0.105 / 0.061, shift 0.402 / 0.188 / 0.085 (ss / tt / ff)
+     - 5 at global route, 5 after its repairs, none after detailed route
+     - router 0
+     - 833,936; clk_smp 3.258 ns at ss, skew 0.273 ns; hold cells 0.30%; frozen ports, pins, pin order and outline
+       pass
