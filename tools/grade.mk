@@ -39,7 +39,7 @@ grade84-paths: grade84-final
 	@$(GRADE_MAKE) clocks worst-paths
 
 grade84-checks: grade84-final
-	@$(GRADE_MAKE) clocks reset-x scan-shift-routed loop-latency reset-timing
+	@$(GRADE_MAKE) clocks flow-checks check reset-x scan-shift-routed loop-latency reset-timing
 
 grade84-handoff: grade84-final
 	@$(GRADE_MAKE) BENCH_FILES="$(addprefix $(GRADE_SOURCE_DIR)/,$(BENCH_FILES))" \
