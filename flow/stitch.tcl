@@ -86,11 +86,49 @@ proc serpentine {flops band upward} {
 # north, the other domains follow, and the east half's clk_smp flops come back south to the scan pins
 set by_x [lsort -integer -index 2 $flops]
 set total [llength $by_x]
-set chain_lists {}
+set stripes {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
-    set stripe [lrange $by_x $first $last]
+    lappend stripes [lrange $by_x $first $last]
+}
+
+# a flop alone in its domain within a stripe would stand between two lockup latches, which a synchronizer's first
+# stage must not feed; it moves to the neighbouring stripe with more of its domain, and that stripe gives the
+# clk_smp flop nearest to the boundary in exchange
+for {set chain 0} {$chain < $chains} {incr chain} {
+    foreach domain {clk_fec clk_ahb} {
+        set lone [lsearch -all -index 1 [lindex $stripes $chain] $domain]
+        if {[llength $lone] != 1} {
+            continue
+        }
+        set best -1
+        foreach other [list [expr {$chain - 1}] [expr {$chain + 1}]] {
+            if {$other < 0 || $other >= $chains} {
+                continue
+            }
+            set count [llength [lsearch -all -index 1 [lindex $stripes $other] $domain]]
+            if {$count > 1 && ($best < 0 || $count > $best_count)} {
+                set best $other
+                set best_count $count
+            }
+        }
+        if {$best < 0} {
+            continue
+        }
+        set flop [lindex $stripes $chain [lindex $lone 0]]
+        set giving [lsearch -all -index 1 [lindex $stripes $best] clk_smp]
+        set index [expr {$best > $chain ? [lindex $giving 0] : [lindex $giving end]}]
+        set returned [lindex $stripes $best $index]
+        lset stripes $chain [lreplace [lindex $stripes $chain] [lindex $lone 0] [lindex $lone 0] $returned]
+        lset stripes $best [lreplace [lindex $stripes $best] $index $index $flop]
+        puts "stitch: [[lindex $flop 0] getName] moves from chain $chain to chain $best"
+    }
+}
+
+set chain_lists {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set stripe [lindex $stripes $chain]
     set main [lsearch -all -inline -index 1 $stripe clk_smp]
     set middle [expr {[llength $main] / 2}]
     set main [lsort -integer -index 2 $main]
@@ -122,6 +160,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
                 break
             }
         }
+    }
+
+    # a domain hop's lockup latch would be a second load on a synchronizer's first stage, so such a stage trades
+    # places with the flop before it in its domain
+    for {set index 1} {$index < [llength $order] - 1} {incr index} {
+        set flop [lindex $order $index]
+        if {[lindex $order [expr {$index + 1}] 1] eq [lindex $flop 1] || ![first_stage [lindex $flop 0]]} {
+            continue
+        }
+        set before [lindex $order [expr {$index - 1}]]
+        if {[lindex $before 1] ne [lindex $flop 1] || [first_stage [lindex $before 0]]} {
+            error "stitch: [[lindex $flop 0] getName] ends a domain run of chain $chain and cannot trade places"
+        }
+        set order [lreplace $order [expr {$index - 1}] $index $flop $before]
+        puts "stitch: chain $chain, [[lindex $flop 0] getName] moved off the domain hop"
     }
     lappend chain_lists $order
 }
