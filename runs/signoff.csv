@@ -27,3 +27,17 @@ alyssum_sync-eco,setup_slack_ns,0.427021
 alyssum_sync-eco,synth_cells,54804
 alyssum_sync-eco,timed_endpoints,49242
 alyssum_sync-eco,wire_length_um,3.61831e+06
+alyssum_sync_84,bench_burst_mbaud,80.02
+alyssum_sync_84,cell_area_um2,843189
+alyssum_sync_84,core_area_um2,3.06447e+06
+alyssum_sync_84,die_area_um2,3.29676e+06
+alyssum_sync_84,excepted_endpoints,2716
+alyssum_sync_84,exceptions,20
+alyssum_sync_84,hold_slack_ns,0.057628
+alyssum_sync_84,max_delays_ns,51.904
+alyssum_sync_84,period_ns,11.904
+alyssum_sync_84,power_mw,94.9149
+alyssum_sync_84,setup_slack_ns,0.393656
+alyssum_sync_84,synth_cells,60445
+alyssum_sync_84,timed_endpoints,49249
+alyssum_sync_84,wire_length_um,3.49604e+06
