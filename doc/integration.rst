@@ -12,6 +12,112 @@ made from the same build. Release 1.2 (commit c999f53, runs/release.rst) has thi
 826898f) and 1.0 (commit 881c206) had earlier layouts with the same outline; 1.0 also had other pin positions on the
 north edge.
 
+84 MHz grade
+------------
+
+Release 1.4 adds a second grade of the block for a converter at 336 MS/s: ``clk_smp`` at 84.0 MHz (11.904 ns)
+with release 1.3's RTL, laid out anew in release 1.3's slot (runs/grade84_budget.rst). The top places either grade
+in the same place and picks it by the converter it serves. Release 1.3 stays the base grade. ``make
+grade84-handoff`` writes the grade's views into ``build/grade84/handoff`` under the same file names as release
+1.3's, and runs their checks, the slot check against release 1.3's abstract and the grade's bench on its timing
+netlist.
+
+What stays the same for the top:
+
+- the outline (2,265.5 x 1,455.2 um), the ports, their directions and the neighbours' port delays;
+- the 244 signal pins with their shapes, layers and order, copied from release 1.3's layout, and the met5 supply
+  stripes of ``VPWR`` and ``VGND``. The slot check compares the two abstracts and finds the same size, the same 246
+  pins and the same 414 pin shapes;
+- eight scan chains of 1,432 or 1,433 flops between the same ``scan_in`` and ``scan_out`` ports, shifted by
+  ``scan_clk`` at 25 MHz.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 84 MHz grade
+     - release 1.3
+   * - ``clk_smp`` in the SDC and timing views
+     - 11.904 ns, setup uncertainty 0.357 ns
+     - 12.5 ns, 0.375 ns
+   * - GDS, netlists, SPEF, Liberty and SDC of each mode and corner
+     - the grade's own
+     - release 1.3's
+   * - scan chains
+     - other flops in another order, 6 lockup latches in other places; the grade's ``alyssum_sync_scan.json``
+       must be used
+     - release 1.3's order
+   * - hold buffers in the final netlist
+     - 258 cells, 1,949 um2, 0.23% of 843,189 um2
+     - 469 cells, 3,363 um2, 0.39% of 857,713 um2
+
+Insertion delay and skew of each domain, functional mode, extracted parasitics (ns), from the hand-off reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - 84 MHz grade: insertion, skew
+     - release 1.3: insertion, skew
+   * - ``clk_smp``
+     - ss / tt / ff
+     - 3.089, 0.305 / 1.710, 0.172 / 1.146, 0.122
+     - 3.166, 0.348 / 1.753, 0.192 / 1.175, 0.138
+   * - ``clk_fec``
+     - ss / tt / ff
+     - 1.195, 0.098 / 0.674, 0.064 / 0.461, 0.048
+     - 1.210, 0.102 / 0.672, 0.061 / 0.455, 0.047
+   * - ``clk_ahb``
+     - ss / tt / ff
+     - 1.234, 0.132 / 0.690, 0.074 / 0.468, 0.047
+     - 1.167, 0.101 / 0.642, 0.057 / 0.432, 0.040
+
+Worst slack of the block itself, by the hand-off report (the flow's timing, one session a corner), setup / hold in
+ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - 84 MHz grade
+     - release 1.3
+   * - func
+     - ss
+     - 0.206 / 0.285
+     - 0.272 / 0.244
+   * - func
+     - tt
+     - 3.549 / 0.131
+     - 4.009 / 0.087
+   * - func
+     - ff
+     - 3.944 / 0.052
+     - 4.451 / 0.025
+   * - shift
+     - ss
+     - 15.162 / 0.422
+     - 13.371 / 0.369
+   * - shift
+     - tt
+     - 16.862 / 0.193
+     - 15.891 / 0.192
+   * - shift
+     - ff
+     - 17.549 / 0.086
+     - 16.922 / 0.102
+
+Sign-off counts the port budgets from the mean clock arrival and reads the grade's worst setup at func ss as
+0.394 ns and its worst hold, at func ff, as 0.058 ns (release 1.3: 0.427 and 0.032 ns). The grade's worst hold
+paths at func ff start at the AHB write data inputs (``ahb_hwdata[17]``, 0.052 ns by the flow), and its descriptor
+inputs hold with 0.088 ns or more (``desc_data[11]``), where release 1.3's worst hold, 0.025 ns by the flow and
+0.032 ns by sign-off, is on ``desc_data[21]``. In shift mode the worst hold is on the logic-free hop from
+``u_corr_mf.filter_index[2]`` to ``u_corr_peak.align_index[2]``, 0.086 ns at ff. These figures are from the grade's
+build of commit dc97fc4 (runs/grade84.rst).
+
 Release 1.3
 -----------
 
