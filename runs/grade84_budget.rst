@@ -95,10 +95,12 @@ Each was judged on these paths before a second run:
   (1.29 ns less logic on the worst path, for 0.82 ns more wire), and the flow's repair sized them, so the derotator
   path went from -0.306 ns to +0.111 ns by the flow's report.
 
-The first route met every setup and hold target of the grade, so it became the grade's layout, and no further
-attempt was needed. Its global route left 5 tracks of overflow on 4 gcell edges after the repairs (release 1.3: 9
-at global route, 6 after the repairs), each edge with free physical tracks, and detailed routing cleared it; the
-plan's rule of no overflow before detailed routing stays unmet here as in release 1.3.
+The first route met every setup and hold target of the grade, so no second attempt on timing was made. Its whole
+sign-off then failed on the scan stitch, whose fix moved one flop between chains and gave the released layout a
+placement of its own, with 0.206 ns of setup by the flow and 0.394 ns by sign-off (runs/grade84.rst). The first
+route's global route left 5 tracks of overflow on 4 gcell edges, 5 after the repairs, and the released layout's 6
+and 6 (release 1.3: 9 at global route, 6 after the repairs), each edge with free physical tracks, and detailed
+routing cleared them; the plan's rule of no overflow before detailed routing stays unmet here as in release 1.3.
 
 Not done
 --------

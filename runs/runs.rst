@@ -225,3 +225,28 @@ Runs
      - router 0
      - 833,936; clk_smp 3.258 ns at ss, skew 0.273 ns; hold cells 0.30%; frozen ports, pins, pin order and outline
        pass
+   * - `grade84 <grade84.rst>`_ (first sign-off)
+     - whole sign-off of the first layout in the slot, with --record
+     - func ss 0.288 (sign-off)
+     - 0.00
+     - 0.055 (func ff)
+     - as grade84_budget (slot)
+     - 0
+     - 833,936; SIGNOFF FAIL on crossings: the stitch put a lockup latch on u_rst_fec_sync.stage1
+   * - `grade84 <grade84.rst>`_ (released layout)
+     - final views and GDS with the new stitch; whole sign-off of dc97fc4's build with --record
+     - func ss 0.394, tt 3.523, ff 3.933; shift ss 15.033 (sign-off); func ss 0.206 (flow)
+     - 0.00
+     - func 0.268 / 0.124 / 0.058, shift 0.416 / 0.200 / 0.093 (ss / tt / ff)
+     - 6 at global route, 6 after its repairs, none after detailed route
+     - 0
+     - 843,189; SIGNOFF PASS; clk_smp 3.089 ns at ss, skew 0.305 ns; hold cells 0.23%
+   * - `release <release.rst>`_ (1.4)
+     - ``make signoff`` of 9d81ffc from a fresh clone with --release (release 1.2 and the ECO); ``make
+       signoff-grade84`` of dc97fc4 from a fresh clone with --release (the grade)
+     - as release 1.3 and as grade84 (released layout)
+     - 0.00
+     - ECO 0.032, release 1.2 0.038, grade 0.058 (func ff)
+     - as release 1.3 and grade84
+     - 0
+     - SIGNOFF PASS for the three configurations, release 1.4
