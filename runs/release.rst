@@ -1,6 +1,62 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 adds the 84 MHz grade (runs/grade84.rst) beside the base grade, release 1.3, whose layout it keeps. It
+was released from two runs, each in a fresh clone beside the project with an empty build folder and
+``THREADS=8``.
+
+The base grade: ``make signoff SIGNOFF_FLAGS=--release`` on 9d81ffc, whose constraints take the clk_smp period from
+``CLK_SMP_PERIOD``, took 2 h 24 min. It rebuilt release 1.2 and the ECO, and their synthesis netlists, routed DEFs
+and final netlists are byte for byte those of release 1.3's release run. Release 1.2's configuration passed with 30
+checks and the ECO's with 31, every record figure the same as before:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2746 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS alyssum_sync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 807 s
+    PASS  drc          3 of 3 items passed, 3182 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS alyssum_sync-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The own checks after them passed as in release 1.3: ``make clocks``, reset-x, the scan shift on the placed and
+routed netlists, the timing loop, reset timing, the flow checks and the floorplan check for release 1.2; for the ECO
+the same on its database, its hand-off views with their checks, the broken inputs that must fail, and the twelve
+bench runs on its timing netlist.
+
+The 84 MHz grade: ``make signoff-grade84 SIGNOFF_FLAGS=--release`` on dc97fc4, after the grade's record run, took
+1 h 43 min. It rebuilt release 1.2 and the ECO as prerequisites, again byte for byte, and the grade from
+synthesis to GDS:
+
+::
+
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  crossings    7 of 7 items passed, 345 s
+    PASS  frozen       4 of 4 items passed, 659 s
+    PASS  gatesim      24 of 24 items passed, 1077 s
+    PASS  lvs          11 of 11 items passed, 1696 s
+    PASS  drc          3 of 3 items passed, 3093 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_burst_mbaud=80.02 synth_cells=60445 power_mw=94.915 period_ns=11.904 setup_slack_ns=0.39366
+    hold_slack_ns=0.057628
+    SIGNOFF PASS alyssum_sync_84: 31 passed; not applicable: rebuilt, levels, faults
+
+Its own checks after it all passed: ``make clocks``, the flow checks and the floorplan check on its placed design,
+reset-x, the scan shift through the eight chains on its routed netlist (six lockup latches), the timing loop (7
+stages), reset timing, its hand-off views with the plain, Liberty and timing checks (six scenes), each broken input
+failing as it must, the twelve bench runs on its timing netlist at 11.904 ns (80.02 Mbaud, 189 s), and the slot
+check against release 1.3's abstract with its broken copy. The grade's routed DEF and synthesis netlist are byte for
+byte those of the record run's build (runs/grade84.rst).
+
+Between the two commits only the scan stitch, which leaves release 1.2's chains as they were, and the records
+changed. No single ``make signoff`` of one commit was run over all three configurations.
+
 Release 1.3
 -----------
 
