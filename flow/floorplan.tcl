@@ -119,6 +119,24 @@ set rows $chosen
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(ceil(max($core_area / $core_height, $least_width) / $site_width))}]
 
+# an outline given as a die area and aspect: the core is the die less the margins, with the most rows that put the
+# north edge on the macros' grid and keep the die within the area, and the sites that the area leaves for that height
+if {$::env(DIE_AREA) ne ""} {
+    set die_height [expr {sqrt($::env(DIE_AREA) / $::env(DIE_ASPECT))}]
+    set most [expr {int(floor(($die_height - 2 * $margin_y) / $row_height))}]
+    set best 1e9
+    for {set trial $most} {$trial >= $most - 5} {incr trial -1} {
+        set miss [grid_miss [expr {$margin_y + $trial * $row_height}] $grid $offset]
+        if {$miss < $best - 1e-6} {
+            set best $miss
+            set rows $trial
+        }
+    }
+    set core_height [expr {$rows * $row_height}]
+    set die_height [expr {$core_height + 2 * $margin_y}]
+    set sites [expr {int(floor(($::env(DIE_AREA) / $die_height - 2 * $margin_x) / $site_width))}]
+}
+
 # a grade that takes another's slot keeps that core, and so its die, macros and pins
 if {$::env(CORE_SIZE) ne ""} {
     lassign $::env(CORE_SIZE) width height
@@ -139,6 +157,10 @@ puts [format "floorplan: core %.2f x %.2f um, standard cells %.0f um2 with scan 
     $core_width $core_height $cell_area $macro_area]
 puts [format "floorplan: utilization %.1f%% of the core less macros, %.1f%% of the core with macros" \
     [expr {100 * $cell_area / $free_area}] [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+if {$::env(DIE_AREA) ne ""} {
+    puts [format "floorplan: die %.2f x %.2f um, %.0f um2, %.3f to 1" $die_width $die_height \
+        [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
+}
 
 source flow/macros.tcl
 source flow/pins.tcl

@@ -14,9 +14,10 @@ set_placement_padding -instances $wide -left $::env(PLACE_WIDE_PADDING) -right $
 puts "global place: [llength $wide] cells with a padding of $::env(PLACE_WIDE_PADDING) sites, the rest $::env(PLACE_PADDING)"
 # cells swell where the placer's route estimate passes the target share of the capacity: the global route's crowded
 # places needed about 15% more room than an even spread gives them
+set seed [expr {$::env(PLACE_SEED) eq "" ? {} : [list -random_seed $::env(PLACE_SEED)]}]
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -routability_driven \
     -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET) \
-    -routability_max_density $::env(PLACE_ROUTABILITY_MAX_DENSITY)
+    -routability_max_density $::env(PLACE_ROUTABILITY_MAX_DENSITY) {*}$seed
 
 file mkdir $stage_dir
 write_db $stage_dir/global_place.odb

@@ -19,10 +19,13 @@ set fifo_x [expr {$core_right - $table_width}]
 set fifo_hi_y [expr {$core_top - $table_height - $::env(MACRO_NORTH_BAND)}]
 
 # north edge: the two tables mirrored, read ports down to the scheduler and tracker, centred but kept a channel
-# away from FIFO hi
+# (NORTH_CHANNEL) away from FIFO hi; or, with NORTH_PAIR east, that channel exactly from FIFO hi
 set pair_width [expr {2 * $table_width + $spacing}]
 set pn_x [expr {($core_left + $core_right - $pair_width) / 2}]
-set pn_x [expr {min($pn_x, $fifo_x - $spacing - $pair_width)}]
+set pn_x [expr {min($pn_x, $fifo_x - $::env(NORTH_CHANNEL) - $pair_width)}]
+if {$::env(NORTH_PAIR) eq "east"} {
+    set pn_x [expr {$fifo_x - $::env(NORTH_CHANNEL) - $pair_width}]
+}
 set drift_x [expr {$pn_x + $table_width + $spacing}]
 
 set placements [list \
@@ -110,6 +113,16 @@ proc channel {block first second micron} {
 channel $block $replay_lo $replay_hi $micron
 channel $block $pn_table $drift_table $micron
 channel $block $drift_table $fifo_hi $micron
+
+# with SOUTH_POCKET (um), so does the foot of the channel between replay hi and FIFO lo, up to that height: in a
+# narrow core the logic placed deep in that channel sends all its wires up through the channel's mouth
+if {$::env(SOUTH_POCKET) ne ""} {
+    set west [[$block findInst $replay_hi] getBBox]
+    set east [[$block findInst $fifo_lo] getBBox]
+    set blockage [odb::dbBlockage_create $block [$west xMax] [$core yMin] [$east xMin] \
+        [expr {[$core yMin] + round($::env(SOUTH_POCKET) * $micron)}]]
+    $blockage setSoft
+}
 
 # so does the band of rows above the north macros, kept for the buffers and registers of their top-edge pins
 foreach name [list $pn_table $drift_table $fifo_hi] {
