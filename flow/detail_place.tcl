@@ -14,6 +14,11 @@ repair_tie_fanout -separation $::env(TIE_SEPARATION)
 estimate_parasitics -placement
 repair_design
 
+# spare cells for later metal-only fixes, in the layouts that carry them
+if {$::env(SPARE_CELLS) ne ""} {
+    source flow/spares.tcl
+}
+
 # tie cells beside some cells break a well rule, so they keep a site free on each side
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
