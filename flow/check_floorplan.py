@@ -121,7 +121,7 @@ class Checker:
             self.failures.append(message)
 
 
-def utilization(checker, design, cells):
+def utilization(checker, design, cells, planned=UTILIZATION_RANGE):
     rows = design["rows"]
     core = (min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows),
             max(row[3] for row in rows))
@@ -137,10 +137,30 @@ def utilization(checker, design, cells):
             cell_area += area
     basis = 100 * cell_area / (core_area - macro_area)
     whole = 100 * (cell_area + macro_area) / core_area
-    low, high = UTILIZATION_RANGE
+    low, high = planned
     checker.check(low <= basis <= high,
                   f"utilization {basis:.1f}% of the core less macros (plan: {low:.0f}-{high:.0f}%), "
                   f"{whole:.1f}% with macros; core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um")
+
+
+def outline(checker, design, cells, aspect_range):
+    """The die's width over its height within the planned range, and the band between the macro rows."""
+    x_low, y_low, x_high, y_high = design["die"]
+    width, height = x_high - x_low, y_high - y_low
+    aspect = width / height
+    low, high = aspect_range
+    checker.check(low <= aspect <= high, f"die {width:.2f} x {height:.2f} um, {width * height:.0f} um2, "
+                                         f"aspect {aspect:.3f} (plan: {low:.2f}-{high:.2f})")
+    macros = placed_macros(design, cells)
+    middle = (y_low + y_high) / 2
+    south = [macro["box"][3] for macro in macros if macro["box"][1] < middle]
+    north = [macro["box"][1] for macro in macros if macro["box"][1] >= middle]
+    if not south or not north:
+        checker.check(False, "band: no macro row on the south or the north side")
+        return
+    band = min(north) - max(south)
+    checker.check(band > 0, f"band between the macro rows {band:.1f} um high (south row's top at {max(south):.1f} um, "
+                            f"north row's foot at {min(north):.1f} um)")
 
 
 def placed_macros(design, cells):
@@ -300,12 +320,18 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("settings")
     parser.add_argument("lefs", nargs="+")
+    parser.add_argument("--utilization", default="%g-%g" % UTILIZATION_RANGE,
+                        help="planned utilization of the core less macros, in %% (LOW-HIGH)")
+    parser.add_argument("--aspect", help="planned range of the die's width over its height (LOW-HIGH); "
+                                         "reported with the band between the macro rows")
     arguments = parser.parse_args()
     cells = read_lefs(arguments.lefs)
     design = read_def(arguments.def_file)
     settings = read_settings(arguments.settings)
     checker = Checker()
-    utilization(checker, design, cells)
+    utilization(checker, design, cells, tuple(float(value) for value in arguments.utilization.split("-")))
+    if arguments.aspect:
+        outline(checker, design, cells, tuple(float(value) for value in arguments.aspect.split("-")))
     macro_rules(checker, design, cells)
     pin_sides(checker, design)
     routing_layers(checker, design, settings)
