@@ -24,8 +24,9 @@ LAYOUT_COMMON := flow/liberty.tcl flow/settings.mk $(wildcard constraints/*.sdc)
 
 $(FLOW_DIR)/scan_swap/scan_swap.inputs: $(FLOW_DIR)/floorplan/floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON)
 $(FLOW_DIR)/global_place/global_place.inputs: $(FLOW_DIR)/scan_swap/scan_swap.odb flow/global_place.tcl $(LAYOUT_COMMON)
-$(FLOW_DIR)/stitch/stitch.inputs: $(FLOW_DIR)/global_place/global_place.odb flow/stitch.tcl $(LAYOUT_COMMON)
-$(FLOW_DIR)/detail_place/detail_place.inputs: $(FLOW_DIR)/stitch/stitch.odb flow/detail_place.tcl $(LAYOUT_COMMON)
+$(FLOW_DIR)/stitch/stitch.inputs: $(FLOW_DIR)/global_place/global_place.odb flow/stitch.tcl flow/clock_domain.tcl $(LAYOUT_COMMON)
+# SPARE_SCRIPTS: the spare-cell scripts, for a layout that carries spare cells
+$(FLOW_DIR)/detail_place/detail_place.inputs: $(FLOW_DIR)/stitch/stitch.odb flow/detail_place.tcl $(SPARE_SCRIPTS) $(LAYOUT_COMMON)
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	$(ROUTER) -log $(basename $@).log flow/$(notdir $*).tcl > /dev/null || { tail -20 $(basename $@).log; exit 1; }
