@@ -46,7 +46,8 @@ $(FLOW_DIR)/lib/%.lib: $(MACRO_DIR)/lib/%.lib
 # stamps change only when the content of a stage's inputs changes, so make restarts from that stage
 %.inputs: FORCE
 	@mkdir -p $(dir $@)
-	@{ echo "$(STAMP_WORDS)$(if $(CLK_SMP_PERIOD), clk_smp $(CLK_SMP_PERIOD) $(GRADE_SETTINGS))"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@{ echo "$(STAMP_WORDS)$(if $(CLK_SMP_PERIOD), clk_smp $(CLK_SMP_PERIOD) $(GRADE_SETTINGS))$(if $(LAYOUT_STAMP), layout $(LAYOUT_STAMP))"; \
+	    sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # synthesis, layout stages and timing at placement
@@ -74,12 +75,17 @@ include tools/eco.mk
 include flow/grade84.mk
 include tools/grade.mk
 
+# the compact derivative of release 1.5
+include flow/compact.mk
+include tools/compact.mk
+
 # scan chain description and the shift simulation along it
 include tools/scan.mk
 
 # floorplan and scan targets of the plan, held on the placed design
 check: $(FLOW_DIR)/detail_place/detail_place.odb
-	python3 flow/check_floorplan.py $(FLOW_DIR)/detail_place/detail_place.def flow/settings.mk $(SC_LEF) $(MACRO_LEFS)
+	python3 flow/check_floorplan.py $(FLOW_DIR)/detail_place/detail_place.def flow/settings.mk $(SC_LEF) $(MACRO_LEFS) \
+	    $(FLOORPLAN_CHECK_FLAGS)
 
 # constraints and taps of the placed design, with ideal clocks
 early: $(FLOW_DIR)/detail_place/detail_place.odb
@@ -92,8 +98,9 @@ signoff-function:
 # continuous integration: sign-off of the sources and of the ECO's patched sources, the flow through placement with
 # its checks, the equivalence of its netlist, the early sign-off of the placed design, and the project's own checks,
 # each with a broken input
-CI_STEPS := place signoff-function signoff-eco-function signoff-grade84-function flow-checks flow-checks-bad check equivalence early \
-    scan-shift scan-shift-bad loop-latency loop-latency-bad reset-x reset-x-bad
+CI_STEPS := place signoff-function signoff-eco-function signoff-grade84-function signoff-compact-function flow-checks \
+    flow-checks-bad check compact-place compact-floorplan-bad equivalence early scan-shift scan-shift-bad loop-latency \
+    loop-latency-bad reset-x reset-x-bad
 
 # a failing step whose name is a key of signoff/pending is a listed miss: it is run and reported, with its reason,
 # and does not stop the landing
@@ -110,17 +117,21 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off of release 1.2's routed design, of the functional ECO on it and of the 84 MHz grade, each
-# followed by the project's own checks (for the ECO and the grade also their hand-off views, their checks and the
-# bench on their timing netlists); one sign-off runs at a time, since each takes most of the machine's memory
+# the whole sign-off of release 1.2's routed design, of the functional ECO on it, of the 84 MHz grade and of the
+# compact derivative, each followed by the project's own checks (for the ECO, the grade and the derivative also their
+# hand-off views, their checks and the bench on their timing netlists), and the digests of the released designs;
+# one sign-off runs at a time, since each takes most of the machine's memory
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-release signoff-eco signoff-eco-function signoff-grade84 signoff-grade84-function
-signoff: final gds final_timing eco-final grade84-final
+.PHONY: signoff-release signoff-eco signoff-eco-function signoff-grade84 signoff-grade84-function signoff-compact \
+    signoff-compact-function
+signoff: final gds final_timing eco-final grade84-final compact-final
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-grade84 || status=1; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	$(MAKE) --no-print-directory released-digests || status=1; \
 	exit $$status
 
 signoff-release: final gds final_timing
@@ -145,9 +156,35 @@ signoff-grade84: grade84-final eco-final
 	$(MAKE) --no-print-directory grade84-checks grade84-handoff || status=1; \
 	exit $$status
 
+signoff-compact: compact-final eco-final
+	@status=0; \
+	signoff run signoff/$(DESIGN_TOP)_compact.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory compact-checks compact-handoff || status=1; \
+	exit $$status
+
+# the derivative's lock, design and bench (release 1.3's sources), for CI
+signoff-compact-function: eco-sources
+	signoff run signoff/$(DESIGN_TOP)_compact.toml --only lock,design,bench --out build/signoff/compact-function
+
 # the grade's RTL and bench at its clk_smp period, for CI
 signoff-grade84-function: grade84-sources
 	signoff run signoff/$(DESIGN_TOP)_84.toml --only lock,design,bench --out build/signoff/grade84-function
+
+# the released designs as built now against the digests of the routed DEF and final netlist that their own
+# release runs signed off (runs/released_designs.sha256, written by flow/digests.py); then the same check with
+# one netlist changed by a comment line, which must fail
+.PHONY: released-digests released-digests-bad
+released-digests: final eco-final grade84-final
+	python3 flow/digests.py check runs/released_designs.sha256
+	@$(MAKE) --no-print-directory released-digests-bad
+
+released-digests-bad: final
+	@mkdir -p build/digests_bad
+	{ cat $(FINAL_DIR)/$(DESIGN_TOP).v; echo "// changed"; } > build/digests_bad/$(DESIGN_TOP).v
+	@if python3 flow/digests.py check runs/released_designs.sha256 \
+	    --replace $(FINAL_DIR)/$(DESIGN_TOP).v=build/digests_bad/$(DESIGN_TOP).v; then \
+	    echo "released-digests-bad: the check passed a changed netlist"; exit 1; \
+	else echo "released-digests-bad: failed as expected on the changed netlist"; fi
 
 # picture of the placed design
 runs/placed.png: $(FLOW_DIR)/detail_place/detail_place.odb flow/picture.py
@@ -162,6 +199,11 @@ runs/congestion.png: $(FLOW_DIR)/global_route/global_route.odb flow/unit_picture
 	klayout -zz -r flow/unit_picture.py -rd def_file=$(FLOW_DIR)/cts_repair/cts_repair.def \
 	    -rd congestion=$(FLOW_DIR)/global_route/congestion_repaired.rpt \
 	    -rd lefs="$(SC_LEF) $(MACRO_LEFS)" -rd out=$@ -rd width=800 -rd height=530
+
+# picture of the compact derivative's routed design
+runs/compact.png: $(COMPACT_DIR)/flow/final/$(DESIGN_TOP).def flow/routed_picture.py
+	klayout -zz -r flow/routed_picture.py -rd def_file=$< -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd out=$@ \
+	    -rd width=1000 -rd height=640
 
 # picture of the 84 MHz grade's routed design
 runs/grade84.png: build/grade84/flow/final/$(DESIGN_TOP).def flow/routed_picture.py
