@@ -200,6 +200,12 @@ runs/congestion.png: $(FLOW_DIR)/global_route/global_route.odb flow/unit_picture
 	    -rd congestion=$(FLOW_DIR)/global_route/congestion_repaired.rpt \
 	    -rd lefs="$(SC_LEF) $(MACRO_LEFS)" -rd out=$@ -rd width=800 -rd height=530
 
+# the compact derivative's placement with the overflow left after its global route and repairs
+runs/compact_congestion.png: $(COMPACT_DIR)/flow/global_route/global_route.odb flow/unit_picture.py
+	klayout -zz -r flow/unit_picture.py -rd def_file=$(COMPACT_DIR)/flow/cts_repair/cts_repair.def \
+	    -rd congestion=$(COMPACT_DIR)/flow/global_route/congestion_repaired.rpt \
+	    -rd lefs="$(SC_LEF) $(MACRO_LEFS)" -rd out=$@ -rd width=800 -rd height=530
+
 # picture of the compact derivative's routed design
 runs/compact.png: $(COMPACT_DIR)/flow/final/$(DESIGN_TOP).def flow/routed_picture.py
 	klayout -zz -r flow/routed_picture.py -rd def_file=$< -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd out=$@ \

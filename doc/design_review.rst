@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements alone, in three passes (ordinary operation; limits, errors and mode
 changes; budgets), and again in a second reading of the plan. The plan and limits of the 84 MHz grade were reviewed
-in the same way against the requirements and release 1.3's records (rows G). Each row gives the failing case that
-was shown, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named
-by their plusargs (see tb/), flow runs by their record in runs/.
+in the same way against the requirements and release 1.3's records (rows G). The plan of the compact derivative was
+reviewed in the same way against the requirements and release 1.3's records (rows CD). Each row gives the failing
+case that was shown, its severity, the fix now in the specification, and the test or run that covers it. Bench runs
+are named by their plusargs (see tb/), flow runs by their record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +175,59 @@ by their plusargs (see tb/), flow runs by their record in runs/.
        and its abstract view, met5 supply pins included, is compared with release 1.3's.
      - the [frozen] check of signoff/alyssum_sync_84.toml (ports, pins, pin order and outline against release 1.3's
        routed layout) and the hand-off check's comparison of the grade's abstract with release 1.3's
+   * - CD1
+     - The base grade's 46% starting utilization cannot hold in 3.0 mm2. At 46% release 1.3's 0.786 mm2 of
+       standard cells need 1.709 mm2 of free core, and with the 1.332 mm2 of macros the core alone would be larger
+       than the die. The smallest die at 1.6 to 1 and 46% is 3.27 mm2.
+     - serious
+     - The derivative has an outline and utilization of its own, stated beside the base grade's 46%, which the base
+       grade keeps: a die of at most 3,000,000 um2 with an aspect of 1.5 to 1.7, release 1.3's margins, and about
+       55% of the core less the macros.
+     - the derivative's section of the specification (doc/plan.rst, section Compact derivative) and the floorplan
+       check's utilization figure on the placed design (``make compact-place``, in CI)
+   * - CD2
+     - The north row loses the width that the core loses. In a core 2,105 um wide with the table pair centred, the
+       channel between the drift table and FIFO hi, which carries the 122 AHB and descriptor nets from the north
+       pins and 13 nets of the macros' side pins, narrows from 113 to 63 um and runs at 99% of its tracks (55% in
+       release 1.3). Moving the table pair 40 um west took release 1.2's overflow from 28 and 21 tracks to 126 and
+       134 (runs/global_route.rst).
+     - serious
+     - The channel stays at least 113 um wide and the north-west mouth narrows instead. The choice between this and
+       the other arrangement (the north pins over the north-west mouth, a 60 um channel), and the aspect within 1.5
+       to 1.7, are made by global-route trials of three placement draws each before the outline is fixed.
+     - the floorplan trials' record with global-route overflow per draw and the congestion map
+       (runs/compact_floorplan.rst)
+   * - CD3
+     - The density split did not fit. The matched filter is 49.6% of the standard-cell area (0.390 mm2), so held at
+       release 1.3's 45.5% it leaves the rest of the logic at about 68%. The placer's uniform density rises from
+       about 0.62 to about 0.75 against the routability-driven placement's ceiling of 0.80, which leaves about half
+       the room to swell that release 1.3's placement used (0.62 to 0.72).
+     - serious
+     - The matched filter is planned at about 48% and the rest at about 63%, set by placement padding (two sites
+       beside each matched-filter cell, none elsewhere) and planned together with the routability ceiling, now
+       0.85. The bar of no global-route overflow before detailed routing stays, and a miss is listed with its figure
+       and cause.
+     - global-route overflow of three draws in the floorplan trials' record (runs/compact_floorplan.rst) and in the
+       derivative's record (runs/compact.rst)
+   * - CD4
+     - The band was misstated. Release 1.3's core is 1,389.9 um high and its north macros stand 41.4 um below the
+       core's top, so its band is 534.5 um, and a core 1,315 um high leaves 460 um, where 500 um had been assumed,
+       a loss of 14% of the band's horizontal tracks.
+     - moderate
+     - The band is derived as the core height less 855.4 um: 534.5 um in release 1.3 and 485.5 um in the
+       derivative's core of 1,341.0 um.
+     - the floorplan check's report of the band (``make compact-place``)
+   * - CD5
+     - Spare scan flip-flops with tied inputs fail the chain check, being scan cells on no chain, and stitching the
+       spares of clk_fec and clk_ahb into clk_smp stretches of the chains adds two lockup latches for each.
+     - moderate
+     - Spare flip-flops are non-scan cells of the domain of the logic around them, on that domain's clock net ahead
+       of the tree, inserted after stitching. No chain, lockup latch or chain check changes.
+     - scan shift through every chain on the derivative's routed netlist and the floorplan check's chain check
+       (``make compact-checks``)
+   * - CD6
+     - The limits bound the die area only. A die of 2,450 x 1,220 um (2.0 to 1) passes them.
+     - minor
+     - The floorplan check holds the die's aspect to 1.5 to 1.7.
+     - the floorplan check, and its run on a copy of the placed design with a 2.0 to 1 die, which must fail
+       (``make compact-floorplan-bad``)

@@ -879,3 +879,163 @@ takes the period from the bench's ``period_ns`` argument, measures the ``clk_ahb
 write at the ``clk_ahb`` edge that lands it on the aimed ``clk_smp`` edge, so that each kind of trial lands at both
 12.5 and 11.904 ns. The patch adds checks and removes or
 loosens none, and release 1.3's bench is kept as it is.
+
+Compact derivative
+------------------
+
+Release 1.5 adds a derivative of the base grade for a hub chip that places two copies of the block and has a
+smaller slot for each. It has release 1.3's RTL and testbench with no further patch, ``clk_smp`` at 80 MHz, and
+every clock, mode, port budget and target of the base grade. Its synthesis is the ECO's resynthesis of release 1.3's
+sources. Its layout is new, in a die of at most 3,000,000 um2, against release 1.3's 2,265.5 x 1,455.2 um
+(3,296,756 um2). Release 1.2, release 1.3 and the 84 MHz grade stay as they are. The derivative's limits are
+``alyssum_sync_compact.limits.toml`` and its sign-off configuration is ``alyssum_sync_compact``.
+
+Outline and utilization. The base grade's 46% cannot hold in this area. At 46%, release 1.3's 0.786 mm2 of placed
+standard cells need 1.709 mm2 of free core, and with the 1.332 mm2 of macros the core alone would be larger than the
+die. The smallest die at 1.6 to 1 and 46% is 3.27 mm2. The derivative therefore has an outline and utilization of
+its own, stated here beside the base grade's 46%, which the base grade keeps. The die is at most 3,000,000 um2 and
+1.5 to 1.7 times as wide as it is high. The core is the die less release 1.3's margins, 30.36 um east and west and
+32.64 um north and south. Standard cells take about 55% of the core less the macros, which is the plan's basis, and
+the sign-off figure, which counts the macros, is reported beside it.
+
+The settings give the outline as a die area and aspect (``DIE_AREA``, ``DIE_ASPECT``) instead of a utilization. The
+aspect sets the die's height. Of the six largest row counts that keep the die within that height, the floorplan takes
+the one that puts the core's north edge nearest 0.8 um above a multiple of the SRAMs' 6.9 um grid, where the macro
+tops stand, and the core then takes as many sites as the area leaves. The derivative uses 1.50 to 1, chosen by the
+floorplan trials (runs/compact_floorplan.rst). Since the rows round the height down and the sites take up the rest of
+the area, the die is 2,133.02 x 1,406.24 um, 2,999,538 um2 and 1.52 to 1. Release 1.3's standard cells fill 54.3% of
+the derivative's core less the macros, and the spare cells add about 1% of the cell count.
+
+.. list-table:: figures that differ between release 1.3 and the derivative
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - compact derivative
+   * - die (um), area (um2), aspect
+     - 2,265.5 x 1,455.2, 3,296,756, 1.56
+     - 2,133.02 x 1,406.24, 2,999,538, 1.52
+   * - core (um)
+     - 2,204.8 x 1,389.9
+     - 2,072.3 x 1,341.0
+   * - core less the macros
+     - 1.733 mm2
+     - 1.447 mm2
+   * - standard-cell utilization of the core less the macros, planned
+     - 46%
+     - about 55%, held to 53 to 57% by the floorplan check
+   * - release 1.3's standard cells and the macros, of the core
+     - 69.2%
+     - 76.2%
+   * - band between the macro rows
+     - 534.5 um
+     - 485.5 um
+   * - channel between replay hi and FIFO lo
+     - 298.8 um
+     - 166.3 um
+   * - north-west mouth, from the core's west edge to the PN table
+     - 592.6 um
+     - 460.0 um
+   * - channel between the drift table and FIFO hi
+     - 112.8 um
+     - 113.0 um
+
+Band. The band between the macro rows is the core height less the height of the south replay macros (416.54 um), of
+the north tables (397.5 um) and of the rows above the tables (41.4 um), so it is the core height less 855.4 um. That
+is 1,389.9 - 855.4 = 534.5 um in release 1.3 and 1,341.0 - 855.4 = 485.5 um in the derivative, which has 9% fewer
+horizontal tracks across the band. The floorplan check, with its option ``--aspect``, reports the band as measured
+between the macro rows of the placed design.
+
+Macros. Release 1.3's arrangement stays, since it follows the data flow. Replay lo, replay hi and FIFO lo stand on
+the south edge, and the PN and drift tables and FIFO hi on the north edge, 41.4 um below the core's top.
+Orientations and read ports are those of section Floorplan. The core is 132.5 um narrower, which both rows lose from
+their free length. On the north edge, the channel between the drift table and FIFO hi carries the AHB and descriptor
+nets from the north pins and the nets of the macros' side pins, and it stays at least 113 um wide
+(``NORTH_CHANNEL=113``). The table pair stands centred on the north edge unless that narrows the channel, so in the
+derivative it stands 113 um from FIFO hi and the north-west mouth narrows instead. The other arrangement places the
+north pin group over the north-west mouth and moves the tables east to a 60 um channel (``NORTH_PINS=northwest``,
+``NORTH_PAIR=east``). It was tried in the floorplan trials and, with the chosen placement padding, left more
+global-route overflow on two draws of three. The aspect of 1.5 was chosen over 1.57 in the same trials. It gives the
+band more height, and its narrower channel between replay hi and FIFO lo holds less logic, whose wires all leave
+through the channel's mouth.
+
+Region densities. The matched filter is about half of the standard-cell area (0.390 mm2 in release 1.3), and its
+adder trees and sample history need more tracks per cell than the rest of the logic. It is planned at about 48% and
+the rest of the logic at about 63%, on the plan's basis. Placement padding sets the split: the matched filter's
+cells keep two free sites on each side and the other cells none (``PLACE_WIDE_PADDING=2``, ``PLACE_PADDING=0``). In
+the floorplan trials the placer's uniform density is then about 0.70, which its timing-driven passes raise to about
+0.74. Its routability-driven passes may swell cells in crowded places up to a density of 0.85
+(``PLACE_ROUTABILITY_MAX_DENSITY``), against 0.80 in release 1.3. Padding and this ceiling are planned together.
+With three sites beside the matched filter's cells and one beside the others, which was tried first, the
+timing-driven passes raised the density to 0.87, above the ceiling, and the routability passes could swell no cell
+(runs/compact_floorplan.rst). Each setting is judged at global route over three placement draws, and detailed
+routing starts only with no global-route overflow. A miss is listed with its figure and cause in
+runs/compact_floorplan.rst and the README.
+
+Pins. The derivative has release 1.3's ports on the same edges and in the same order, so the top's routes to the
+converter, the decoder, the MAC and the fabric keep their order. The floorplan copies release 1.3's signal pins,
+shape for shape, from release 1.2's floorplan, whose pins the ECO kept (``PIN_SOURCE_DEF``). Each edge's group then
+moves as a whole along its edge (``PIN_SOURCE_SHIFT``), by whole routing tracks, to where pins placed by side would
+stand, within the stretch of edge that faces its logic and no macro. The east and north groups also move with their
+edges. A group longer than its new stretch is spread over the stretch in the same order, each pin on a track at least
+two tracks from the one before. The scan pins on the south edge are such a group: they span 258.5 um in release 1.3,
+and their stretch over the channel between replay hi and FIFO lo is 126.3 um in the derivative. The [frozen] table
+of the sign-off configuration holds the ports and the pin order to release 1.3's routed layout.
+
+Supply grid. The met5 straps keep release 1.3's pitch of 27.2 um per net, a strap every 13.6 um with VPWR and VGND
+alternating, and the met4 straps keep 110.4 um per net. The grid's offsets count from the core, whose margins are
+release 1.3's, so each strap stands as far from the die's lower-left corner as in release 1.3. The die is smaller and
+has fewer straps.
+
+Spare cells. The new base layers carry spare cells for later metal-only fixes, about 1% of the cell count (1.25 to
+1.28% of the placed cells in the three draws of the chosen settings, runs/compact_floorplan.rst). They stand in
+groups. A group is placed on each point of a 170 um grid (``SPARE_PITCH``) whose square holds at least 300 placed
+cells, at the middle of the standard cells of each unit, and among the flip-flops of ``clk_fec`` or ``clk_ahb``
+wherever a 170 um square holds 24 or more of them.
+
+.. list-table:: cells of a spare group
+   :header-rows: 1
+
+   * - cell
+     - count
+   * - ``sky130_fd_sc_hd__conb_1``, tie cell
+     - 1
+   * - ``sky130_fd_sc_hd__inv_2``
+     - 2
+   * - ``sky130_fd_sc_hd__nand2_2``
+     - 2
+   * - ``sky130_fd_sc_hd__nor2_2``
+     - 2
+   * - ``sky130_fd_sc_hd__a21oi_2``
+     - 1
+   * - ``sky130_fd_sc_hd__o21ai_2``
+     - 1
+   * - ``sky130_fd_sc_hd__mux2_2``
+     - 1
+   * - ``sky130_fd_sc_hd__dfxtp_1``, non-scan flip-flop
+     - 2
+
+Every input is tied low through the group's tie cell and every output is left open. The tie and logic cells are
+marked do-not-touch, so that repair leaves them as they are. The flip-flops belong to the group's domain, which for
+a unit's group is the domain of most of the unit's flip-flops, and otherwise the domain with the most flip-flops
+within a pitch. They hang on their domain's clock net ahead of the tree, so that the tree builder reaches them, and
+are left free for it. Being non-scan cells, they join no chain, and no lockup latch or chain check changes. Each
+spare cell's name starts with ``spare_<domain>_g<group>_``. flow/spares.tcl inserts them in the detailed-placement
+stage, after stitching and repair and before legalization, and they count in the utilization. The hand-off carries a
+spare-cell list (instance, cell, place, orientation, domain, group), which flow/spare_list.py writes from the routed
+DEF and checks against it.
+
+Unchanged. The targets are the base grade's: hold at ss, tt and ff in both modes, hold buffers under 8% of the
+standard-cell area, insertion delay at most 3.5 ns on ``clk_smp`` and ``clk_fec`` and 4.0 ns on ``clk_ahb``, skew at
+most 0.6 ns on ``clk_smp`` and 0.8 ns on the other clocks, a static IR drop of at most 2% per rail, a timing loop of
+at most 8 cycles, recovery and removal of ``rst_ahb_n``, a workload throughput of at least 76.0 Mbaud, eight scan
+chains and the four-state reset simulation. The die area is limited to 3,000,000 um2 and the design to 74,000 cells.
+The port budgets are those of section Sizes and margins. The derivative runs the base grade's stage scripts with the
+settings of this section, and keeps the SRAM placement rules of section Floorplan: 60 um between macros with facing
+pins, macro tops 0.8 um above the 6.9 um grid, halos, a 30 um square free of cells at each band-side macro corner,
+and soft blockages that keep the narrow channels for buffers. Signals use met1 to met4 and the grid met4 and met5.
+
+Aspect check. Sign-off judges the die area only, and a die of 2,450 x 1,220 um (2.0 to 1) is within it. The floorplan
+check therefore holds the derivative's placed design to an aspect of 1.5 to 1.7 and reports the utilization on the
+plan's basis and the band (``make compact-place``). It is also run on a copy of the placed design whose die is
+2,450 x 1,220 um, where it must fail (``make compact-floorplan-bad``).
