@@ -4,10 +4,10 @@
 # SPARE_PITCH um over the core where placed logic lies (at least SPARE_NEIGHBOURS cells within half a pitch), one
 # more at the middle of the standard cells of each unit in SPARE_UNITS, and one among the flip-flops of clk_fec or
 # clk_ahb wherever a square of a pitch holds SPARE_DOMAIN_FLOPS of them. Every input is tied low through the
-# group's tie cell and every output is left open. The flip-flops are non-scan cells of the domain whose flip-flops
-# are most numerous within a pitch of the group, on that domain's clock net before the tree, so that the tree
-# reaches them; no chain and no lockup latch changes. Names start with spare_<domain>_g<number>_, which the spare-cell
-# list reads back.
+# group's tie cell and every output is left open. The flip-flops are non-scan cells of the group's domain (the
+# domain of most of a unit's flip-flops for a unit's group, else the domain with most flip-flops within a pitch),
+# on that domain's clock net before the tree, so that the tree reaches them; no chain and no lockup latch changes.
+# Names start with spare_<domain>_g<number>_, which the spare-cell list reads back.
 
 source flow/clock_domain.tcl
 
