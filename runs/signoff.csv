@@ -41,3 +41,17 @@ alyssum_sync_84,setup_slack_ns,0.393656
 alyssum_sync_84,synth_cells,60445
 alyssum_sync_84,timed_endpoints,49249
 alyssum_sync_84,wire_length_um,3.49604e+06
+alyssum_sync_compact,bench_burst_mbaud,76.19
+alyssum_sync_compact,cell_area_um2,853271
+alyssum_sync_compact,core_area_um2,2.77887e+06
+alyssum_sync_compact,die_area_um2,2.99954e+06
+alyssum_sync_compact,excepted_endpoints,2708
+alyssum_sync_compact,exceptions,20
+alyssum_sync_compact,hold_slack_ns,0.046525
+alyssum_sync_compact,max_delays_ns,64.404
+alyssum_sync_compact,period_ns,12.5
+alyssum_sync_compact,power_mw,91.3374
+alyssum_sync_compact,setup_slack_ns,0.445668
+alyssum_sync_compact,synth_cells,54804
+alyssum_sync_compact,timed_endpoints,49247
+alyssum_sync_compact,wire_length_um,3.22102e+06
