@@ -12,6 +12,136 @@ made from the same build. Release 1.2 (commit c999f53, runs/release.rst) has thi
 826898f) and 1.0 (commit 881c206) had earlier layouts with the same outline; 1.0 also had other pin positions on the
 north edge.
 
+Compact derivative
+------------------
+
+Release 1.5 adds a compact derivative of the base grade for a hub chip that needs a smaller slot for each of its two
+copies: release 1.3's RTL at 80 MHz, laid out anew in a die of 2,133.02 x 1,406.24 um (2,999,538 um2) with spare
+cells for later metal-only fixes (doc/plan.rst, section Compact derivative). Release 1.3 stays as it is. ``make
+compact-handoff`` writes the derivative's views into ``build/compact/handoff`` under the same file names as release
+1.3's (GDS, abstract LEF, timing and layout netlists, SPEF of three RC corners, Liberty and plain SDC of each mode and
+corner, scan chain description), runs their checks with their broken inputs and release 1.3's bench on the timing
+netlist, and adds the spare-cell list ``alyssum_sync_spares.csv``. Figures below are from the derivative's build of
+commit b5dda95 and its sign-off record run (runs/compact.rst).
+
+What stays the same for the top:
+
+- the ports, their directions, the neighbours' port delays and the timing budgets of every port and clock;
+- every port on the same edge as in release 1.3, and the pins of each edge in the same order, with the same shapes
+  and layers (met3 on the west and east edges, met2 on the north and south edges). Sign-off's [frozen] check holds
+  ports and pin order to release 1.3's routed layout;
+- the met5 supply straps of ``VPWR`` and ``VGND`` at release 1.3's pitch of 27.2 um per net and at the same offset
+  from the die's lower-left corner (the first at 46.24 um), and the met4 straps at 110.4 um per net from 89.7 um;
+- eight scan chains of 1,432 or 1,433 flops between the same ``scan_in`` and ``scan_out`` ports, shifted by
+  ``scan_clk`` at 25 MHz.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact derivative
+     - release 1.3
+   * - outline
+     - 2,133.02 x 1,406.24 um, 1.52 to 1
+     - 2,265.50 x 1,455.20 um, 1.56 to 1
+   * - west pins (67, from the south-west corner)
+     - 469.54 to 949.62 um
+     - the same
+   * - east pins (36)
+     - 667.42 to 864.62 um
+     - 736.10 to 933.30 um
+   * - north pins (122, from the west edge)
+     - 1,486.95 to 1,646.11 um, the same spacing
+     - 1,619.43 to 1,778.59 um
+   * - south pins (19, from the west edge)
+     - 1,476.83 to 1,587.23 um, closer together (at least two met2 tracks apart)
+     - 1,476.83 to 1,735.35 um
+   * - met5 straps across the die, met4 straps
+     - 98, 41
+     - 102, 42
+   * - scan chains
+     - other flops in another order, 7 lockup latches; the derivative's ``alyssum_sync_scan.json`` must be used
+     - release 1.3's order, 6 lockup latches
+   * - hold buffers in the final netlist
+     - 289 cells, 1,625 um2, 0.19% of 853,271 um2
+     - 469 cells, 3,363 um2, 0.39% of 857,713 um2
+   * - spare cells
+     - 816 in 68 groups, listed in ``alyssum_sync_spares.csv``
+     - none
+
+Insertion delay and skew of each domain, functional mode, extracted parasitics (ns), from the hand-off reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - compact derivative: insertion, skew
+     - release 1.3: insertion, skew
+   * - ``clk_smp``
+     - ss / tt / ff
+     - 3.007, 0.457 / 1.670, 0.226 / 1.120, 0.157
+     - 3.166, 0.348 / 1.753, 0.192 / 1.175, 0.138
+   * - ``clk_fec``
+     - ss / tt / ff
+     - 1.359, 0.204 / 0.748, 0.111 / 0.500, 0.075
+     - 1.210, 0.102 / 0.672, 0.061 / 0.455, 0.047
+   * - ``clk_ahb``
+     - ss / tt / ff
+     - 1.206, 0.081 / 0.675, 0.057 / 0.461, 0.045
+     - 1.167, 0.101 / 0.642, 0.057 / 0.432, 0.040
+
+Worst slack of the block itself, by the hand-off report (the flow's timing, one session a corner), setup / hold in
+ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - compact derivative
+     - release 1.3
+   * - func
+     - ss
+     - 0.393 / 0.294
+     - 0.272 / 0.244
+   * - func
+     - tt
+     - 4.023 / 0.158
+     - 4.009 / 0.087
+   * - func
+     - ff
+     - 4.456 / 0.073
+     - 4.451 / 0.025
+   * - shift
+     - ss
+     - 15.934 / 0.368
+     - 13.371 / 0.369
+   * - shift
+     - tt
+     - 17.082 / 0.174
+     - 15.891 / 0.192
+   * - shift
+     - ff
+     - 17.586 / 0.083
+     - 16.922 / 0.102
+
+Sign-off counts the port budgets from the mean clock arrival and reads the derivative's worst setup at func ss as
+0.446 ns and its worst hold, at func ff, as 0.047 ns (release 1.3: 0.427 and 0.032 ns). The worst hold paths at
+func ff start at the descriptor and AHB inputs (``desc_valid``, 0.073 ns by the flow); in shift mode the worst is
+the logic-free hop from ``u_smp_input.decim_i[19]`` into the matched filter's sample history, 0.083 ns at ff. The
+block's static IR drop is 0.10% (1.88 mV) on its worst rail, so the top may add up to 1.89% at the block's met5
+pins.
+
+Spare cells. ``alyssum_sync_spares.csv`` lists each spare cell with its cell, the lower-left corner of its place in
+um, its orientation, its domain and its group. A group holds a tie cell (``conb_1``), two ``inv_2``, two ``nand2_2``,
+two ``nor2_2``, an ``a21oi_2``, an ``o21ai_2``, a ``mux2_2`` and two non-scan ``dfxtp_1`` flip-flops. Every input is
+tied low to the group's tie cell and every output is open; the flip-flops are on their domain's clock tree (122 on
+``clk_smp``, 12 on ``clk_fec``, 2 on ``clk_ahb``). A metal-only fix of the block changes its GDS, netlists, SPEF and
+timing views but not its outline, pins or supply straps.
+
 84 MHz grade
 ------------
 

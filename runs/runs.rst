@@ -250,3 +250,21 @@ Runs
      - as release 1.3 and grade84
      - 0
      - SIGNOFF PASS for the three configurations, release 1.4
+   * - `compact_floorplan <compact_floorplan.rst>`_
+     - nine floorplan trials of the compact derivative, three placement draws each, to global route
+     - func ss 0.146 to 0.549 at global route
+     - as the setup
+     - 0.054 to 0.100 (worst over both modes)
+     - 36 to 660 after the repairs; the chosen settings 114, 50, 49
+     - not routed
+     - one trial stopped in the floorplan (its south pins did not fit); the outline 1.50:1 with the north channel
+       at 113 um chosen
+   * - `compact <compact.rst>`_ (derivative)
+     - final views and GDS of the chosen draw; checks, hand-off views, whole sign-off with --record
+     - func ss 0.446, tt 4.000, ff 4.442; shift ss 15.999 (sign-off); func ss 0.393 (flow)
+     - 0.00
+     - func 0.285 / 0.130 / 0.047, shift 0.350 / 0.174 / 0.084 (ss / tt / ff)
+     - 52 at global route, 49 after its repairs, none after detailed route
+     - 0
+     - 853,271 in 2,999,538 um2 of die; SIGNOFF PASS; clk_smp 3.007 ns at ss, skew 0.457 ns; hold cells 0.19%;
+       816 spare cells
