@@ -49,6 +49,39 @@ The layout was built on the scripts and settings of commit fcc7161. The later co
 layout input but a comment in flow/spares.tcl, after which detailed placement ran again and wrote the same
 database, so that no later stage ran again.
 
+Sign-off record
+---------------
+
+Excerpt of the record run (``signoff run signoff/alyssum_sync_compact.toml --record``, 2026-12-21, build of the
+settings of fcc7161):
+
+::
+
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  bench        18 of 18 items passed, 45 s
+    PASS  structure    7 of 7 items passed, 110 s
+    PASS  mutants      15 of 15 items passed, 215 s
+    PASS  placement    4 of 4 items passed, 282 s
+    PASS  crossings    7 of 7 items passed, 311 s
+    PASS  equiv        6 of 6 items passed, 409 s
+    PASS  slack        45 of 45 items passed, 485 s
+    PASS  frozen       2 of 2 items passed, 646 s
+    PASS  routing      6 of 6 items passed, 822 s
+    PASS  clocks       16 of 16 items passed, 826 s
+    PASS  ir           2 of 2 items passed, 962 s
+    PASS  gatesim      24 of 24 items passed, 1044 s
+    PASS  rtl          7 of 7 items passed, 1226 s
+    PASS  lvs          11 of 11 items passed, 1427 s
+    PASS  drc          3 of 3 items passed, 2530 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS alyssum_sync_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: bench_burst_mbaud=76.19 synth_cells=54804 die_area_um2=2.9995e+06 cell_area_um2=8.5327e+05
+    power_mw=91.337 setup_slack_ns=0.44567 hold_slack_ns=0.046525
+
+The structure, equivalence and crossings checks took the spare cells without an entry: non-scan flip-flops with a
+tied input and an open output, and tie and logic cells with open outputs. The rtl check rests 588 of 34,768
+compare points on 20,000 random cycles (``u_corr_peak.energy_inside`` among them); release 1.3's release run rested 585.
+
 Worst paths
 -----------
 
