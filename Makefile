@@ -170,11 +170,11 @@ signoff-compact-function: eco-sources
 signoff-grade84-function: grade84-sources
 	signoff run signoff/$(DESIGN_TOP)_84.toml --only lock,design,bench --out build/signoff/grade84-function
 
-# the released designs as built now against the digests of the routed DEF and final netlist that their own
-# release runs signed off (runs/released_designs.sha256, written by flow/digests.py); then the same check with
-# one netlist changed by a comment line, which must fail
+# the released designs (release 1.2, the ECO, the 84 MHz grade and the compact derivative) as built now against the
+# digests of the routed DEF and final netlist that their own release runs signed off (runs/released_designs.sha256,
+# written by flow/digests.py); then the same check with one netlist changed by a comment line, which must fail
 .PHONY: released-digests released-digests-bad
-released-digests: final eco-final grade84-final
+released-digests: final eco-final grade84-final compact-final
 	python3 flow/digests.py check runs/released_designs.sha256
 	@$(MAKE) --no-print-directory released-digests-bad
 

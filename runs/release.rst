@@ -1,6 +1,59 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 adds the compact derivative (runs/compact.rst) beside the base grade (release 1.3) and the 84 MHz grade
+(release 1.4), whose layouts it keeps. It was released from one run in a fresh clone of b5dda95 beside the project,
+with an empty build folder: ``make -k signoff-compact released-digests SIGNOFF_FLAGS=--release``, 1 h 32 min
+(2026-12-21, 23:30 to 01:02). The run built the ECO's synthesis, release 1.2's floorplan and the derivative from
+floorplan to GDS, then release 1.2 and the ECO to their final views, signed the derivative off, ran its own checks
+and hand-off views, and last built the 84 MHz grade and compared the three released designs with the digests of
+their own release runs. The derivative's routed DEF and final netlist are byte for byte those of the record run's
+build in the working folder, and its sign-off figures are the record's:
+
+::
+
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  frozen       2 of 2 items passed, 527 s
+    PASS  drc          3 of 3 items passed, 2398 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_burst_mbaud=76.19 synth_cells=54804 die_area_um2=2.9995e+06 cell_area_um2=8.5327e+05
+    power_mw=91.337 setup_slack_ns=0.44567 hold_slack_ns=0.046525
+    SIGNOFF PASS alyssum_sync_compact: 31 passed; not applicable: rebuilt, levels, faults
+
+Its own checks after it all passed: ``make clocks`` (clk_smp 3.007 ns at ss, skew 0.457 ns; hold buffers 0.19%), the
+flow checks in both modes, the floorplan check (54.5% of the core less the macros, die 1.517:1, band 485.5 um, eight
+chains) and its run on a 2.0:1 outline, which failed as it must, reset-x, the scan shift through the eight chains on
+the routed netlist (11,462 flops, seven lockup latches), the timing loop (7 stages), reset timing, the hand-off
+views with the plain, Liberty and timing checks (six scenes), each broken input failing as it must, release 1.3's
+twelve bench runs on the timing netlist (76.19 Mbaud, 182 s) with the broken workload run failing, and the
+spare-cell list (816 cells in 68 groups) with its broken copy failing.
+
+The digest check:
+
+::
+
+    pass  release-1.2: build/flow/final/alyssum_sync.def equals the release run of 9d81ffc's
+    pass  release-1.2: build/flow/final/alyssum_sync.v equals the release run of 9d81ffc's
+    pass  release-1.3: build/eco/flow/final/alyssum_sync.def equals the release run of 9d81ffc's
+    pass  release-1.3: build/eco/flow/final/alyssum_sync.v equals the release run of 9d81ffc's
+    pass  grade-84: build/grade84/flow/final/alyssum_sync.def equals the release run of dc97fc4's
+    pass  grade-84: build/grade84/flow/final/alyssum_sync.v equals the release run of dc97fc4's
+    released digests: 6 of 6 files equal
+    released-digests-bad: failed as expected on the changed netlist
+
+The derivative's own digests were then added to runs/released_designs.sha256 from this run's build, so that a later
+release run checks it too.
+
+Not run: a single ``make signoff`` over all four configurations at one commit. From the measured parts (2 h 24 min
+for release 1.2 and the ECO, about 1 h 40 min for the grade's sign-off, checks and views, and this run) it would take
+about 5 h 30 min, which leaves no hour to spare within the six hours in which a working session's results must land,
+in a session that also laid the derivative out. Release 1.2, the ECO and the grade therefore rest on release 1.4's
+release runs below, and this run shows their designs unchanged.
+
 Release 1.4
 -----------
 

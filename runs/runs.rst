@@ -268,3 +268,12 @@ Runs
      - 0
      - 853,271 in 2,999,538 um2 of die; SIGNOFF PASS; clk_smp 3.007 ns at ss, skew 0.457 ns; hold cells 0.19%;
        816 spare cells
+   * - `release <release.rst>`_ (1.5)
+     - ``make -k signoff-compact released-digests`` of b5dda95 from a fresh clone with --release (the derivative,
+       and the digests of release 1.2, the ECO and the grade)
+     - as compact (derivative)
+     - 0.00
+     - 0.047 (func ff)
+     - as compact
+     - 0
+     - SIGNOFF PASS for the derivative, 31 passed with the record; 6 of 6 released digests equal; release 1.5
