@@ -44,7 +44,8 @@ compact-floorplan-bad: $(COMPACT_FLOW_DIR)/detail_place/detail_place.def
 $(COMPACT_FLOW_DIR)/detail_place/detail_place.def: compact-place ;
 
 # hand-off views of the derivative, their checks and release 1.3's bench on the timing netlist; then its spare-cell
-# list, checked against the routed DEF, and the same check on a list with one spare cell left out, which must fail
+# list, checked against the routed DEF with the committed copy (runs/compact_spares.csv), and the same check on a
+# list with one spare cell left out, which must fail
 COMPACT_SPARES := $(COMPACT_DIR)/handoff/$(DESIGN_TOP)_spares.csv
 .PHONY: compact-handoff compact-spares
 compact-handoff: compact-final
@@ -57,6 +58,7 @@ compact-spares: flow/spare_list.py
 	@mkdir -p $(dir $(COMPACT_SPARES)) $(COMPACT_DIR)/handoff/work/spares_bad
 	python3 flow/spare_list.py write $(COMPACT_FLOW_DIR)/final/$(DESIGN_TOP).def $(COMPACT_SPARES)
 	python3 flow/spare_list.py check $(COMPACT_FLOW_DIR)/final/$(DESIGN_TOP).def $(COMPACT_SPARES)
+	python3 flow/spare_list.py check $(COMPACT_FLOW_DIR)/final/$(DESIGN_TOP).def runs/compact_spares.csv
 	awk 'NR != 3' $(COMPACT_SPARES) > $(COMPACT_DIR)/handoff/work/spares_bad/$(DESIGN_TOP)_spares.csv
 	@if python3 flow/spare_list.py check $(COMPACT_FLOW_DIR)/final/$(DESIGN_TOP).def \
 	    $(COMPACT_DIR)/handoff/work/spares_bad/$(DESIGN_TOP)_spares.csv; then \
