@@ -136,7 +136,8 @@ block's static IR drop is 0.10% (1.88 mV) on its worst rail, so the top may add 
 pins.
 
 Spare cells. ``alyssum_sync_spares.csv`` lists each spare cell with its cell, the lower-left corner of its place in
-um, its orientation, its domain and its group. A group holds a tie cell (``conb_1``), two ``inv_2``, two ``nand2_2``,
+um, its orientation, its domain and its group; runs/compact_spares.csv is the list of release 1.5's layout, written by
+flow/spare_list.py from the routed DEF of its release run and checked against the build by ``make compact-handoff``. A group holds a tie cell (``conb_1``), two ``inv_2``, two ``nand2_2``,
 two ``nor2_2``, an ``a21oi_2``, an ``o21ai_2``, a ``mux2_2`` and two non-scan ``dfxtp_1`` flip-flops. Every input is
 tied low to the group's tie cell and every output is open; the flip-flops are on their domain's clock tree (122 on
 ``clk_smp``, 12 on ``clk_fec``, 2 on ``clk_ahb``). A metal-only fix of the block changes its GDS, netlists, SPEF and
