@@ -168,6 +168,37 @@ reset gets a two-cycle ERROR response at once (first cycle ``ahb_hreadyout`` 0 a
 both 1), and nothing reaches ``clk_smp``. Writes to read-only or unused addresses below 0x400 complete with OKAY and
 change nothing; reads of unused addresses return 0. ``ahb_haddr[1:0]`` is ignored.
 
+PEAK
+----
+
+PEAK (0x040, release 1.6) is read-only. Bits [15:0] hold the window maximum and bits [31:16] the window mean of the
+last search whose window was searched, each without its lowest bit (doc/plan.rst, sections Register map and PEAK
+register). Both fields change at one ``clk_smp`` edge, the edge at which the correlator registers the window mean,
+for a burst that was found and for a search that found nothing. A late search leaves PEAK as it was. PEAK is
+undefined from power-up until the first window ends, ``rst_smp_n`` and CLEAR_COUNTS leave it unchanged, and a write
+to 0x040 completes with OKAY and changes nothing.
+
+With no descriptor queued or running, SPS below 0x055556 (m = 1) and ``smp_valid`` high in every cycle, PEAK changes
+at the ``(S + H_raw/4 + 75)``-th ``clk_smp`` edge after the edge that takes a descriptor with start field S, where
+``H_raw`` is the half-width of section Correlator of the specification in raw samples.
+
+A read of PEAK is a register read with the wait states of section AHB-Lite. The register side loads the word that
+the read returns at the ``clk_smp`` edge at which it acknowledges the read, the fourth after the launch. That edge
+decides the outcome of a read near a window's end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window ends (PEAK changes) at
+     - the read returns
+   * - a ``clk_smp`` edge before the register side's load edge
+     - the fields of the search whose window ended
+   * - the load edge, or any later edge up to the ``clk_ahb`` edge that samples the word into ``ahb_hrdata``
+     - the fields of the search before it, unchanged
+
+Both fields of a word always come from one search. The bus side samples the word at the third ``clk_ahb`` edge after
+the load edge, three or four ``clk_smp`` edges later in the base grade.
+
 Shared resources
 ----------------
 
@@ -192,6 +223,8 @@ Shared resources
    * - CTRL write with CLEAR_COUNTS and a header counted at the same ``clk_smp`` edge
      - The counters that count at that edge read 1 afterwards, the others 0 (release 1.3; release 1.2 had no
        clear).
+   * - PEAK read and the end of a search's window
+     - The register side's load edge decides, as in section PEAK (release 1.6).
    * - a header counted while its counter holds 0xFFFF
      - The counter stays at 0xFFFF until a clear (release 1.3; release 1.2 wrapped to 0x0000).
    * - CTRL write with bit 1 at 0 and a header counted
@@ -220,10 +253,10 @@ release is taken, and the rest of the bus side two edges later. ``rst_ahb_n`` mu
      - first cycle after release
    * - ``rst_smp_n``
      - ``desc_ready`` low. Queued and running bursts are discarded without headers; registers return to their reset
-       values; table contents are kept. The FIFO is flushed on both sides and ``sym_valid`` falls at a ``clk_fec``
-       edge. New AHB transfers get ERROR from 2 to 3 ``clk_ahb`` cycles after the assertion; a transfer already
-       waiting ends with ERROR unless its acknowledge was seen first. A write answered with ERROR never takes effect
-       after the reset; a table write may or may not have landed before it.
+       values, except PEAK, which keeps its value; table contents are kept. The FIFO is flushed on both sides and
+       ``sym_valid`` falls at a ``clk_fec`` edge. New AHB transfers get ERROR from 2 to 3 ``clk_ahb`` cycles after
+       the assertion; a transfer already waiting ends with ERROR unless its acknowledge was seen first. A write
+       answered with ERROR never takes effect after the reset; a table write may or may not have landed before it.
      - ``desc_ready`` rises two ``clk_smp`` edges after the release at the earliest, and a descriptor offered in the
        first cycle after the release waits for it. AHB transfers accepted less than 190 ns after the release get
        ERROR, those from 255 ns on complete normally (182.8 ns and 246.7 ns in the 84 MHz grade). The register side

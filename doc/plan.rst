@@ -484,6 +484,12 @@ response.
      - RO
      - 0x0
      - [15:0] abort headers written, held at 0xFFFF (release 1.3)
+   * - 0x040
+     - PEAK
+     - RO
+     - none
+     - [15:0] ``z_max >> 1``; [31:16] ``mean >> 1``; both of the last search whose window was searched (release
+       1.6, section PEAK register)
    * - 0x400 to 0x7FC
      - PN table
      - RW
@@ -694,8 +700,9 @@ side drives ``sym_valid`` and ``sym_data`` and takes ``sym_ready`` on clk_fec.
 Register file to units: ``cfg_enable``, ``cfg_sps`` (24), ``cfg_threshold`` (8), ``cfg_window`` (3),
 ``cfg_timing_kp``, ``cfg_timing_ki``, ``cfg_carrier_kp``, ``cfg_carrier_ki`` (4 each), ``cfg_uw_errors`` (5),
 ``cfg_unique_word0`` to ``cfg_unique_word3`` (16 each). Status into it: ``status_queued`` (3),
-``status_correlator_busy``, ``status_tracker_busy``, ``status_listed`` (6), and the pulses ``count_header``,
-``count_miss`` and ``count_abort`` from the formatter.
+``status_correlator_busy``, ``status_tracker_busy``, ``status_listed`` (6), the pulses ``count_header``,
+``count_miss`` and ``count_abort`` from the formatter, and ``peak_maximum`` and ``peak_mean`` (16 each) from the
+correlator (release 1.6).
 
 Test
 ----
@@ -1039,3 +1046,36 @@ Aspect check. Sign-off judges the die area only, and a die of 2,450 x 1,220 um (
 check therefore holds the derivative's placed design to an aspect of 1.5 to 1.7 and reports the utilization on the
 plan's basis and the band (``make compact-place``). It is also run on a copy of the placed design whose die is
 2,450 x 1,220 um, where it must fail (``make compact-floorplan-bad``).
+
+PEAK register
+-------------
+
+Release 1.6 adds the read-only register PEAK to the compact derivative, so that software can read each burst's
+detection margin and set THRESHOLD for its false-alarm rate from the margins of searches that found nothing. Bits
+[15:0] hold the window maximum ``z_max`` and bits [31:16] the window mean ``mean`` of the last search whose window
+was searched (section Correlator). Both are 17-bit values, and each field drops the lowest bit, so the two fields
+keep the scale of the threshold test, in which ``16*z_max`` is compared with ``THRESHOLD*mean``.
+
+Both fields change together at the ``clk_smp`` edge at which the correlator registers the window mean, for a burst
+that was found and for a search that found nothing. A late search, which searches no window, leaves PEAK as it was.
+Like the correlator's other data registers, PEAK has no reset. It is undefined after power-up until the first
+window ends, and neither ``rst_smp_n`` nor CLEAR_COUNTS changes it. A read of PEAK is a register read with the
+register read's wait states. When PEAK changes, and what a read returns when a window ends during it, are given in
+doc/interface.rst, section PEAK.
+
+The mean field is the correlator's existing mean register (``mean_held`` in ``corr_peak``). The maximum is captured
+from ``best`` into 16 flip-flops without reset or scan, with a load enable, at the same edge. The register side
+merges PEAK into its read value ahead of the read-data register's load enable, so a window that ends after that
+load never reaches the word on its way to the bus. No port, other register or access timing changes. The change is
+a patch on release 1.3's RTL (peak/rtl.patch), made on the compact derivative's routed database of release 1.5 with
+the connections of its spare cells alone. The 16 capture flip-flops are on no scan chain.
+
+The reference model gives PEAK after every searched window, and the bench reads PEAK between the bus operations of
+every run and compares each value with the model's sequence. Two searches go unread, one in the workload run, whose
+own writes hold the bus from that window's end to the next, and one in the search run, where the drift write must
+stay the last bus access before a write-back. A search queued before an ``rst_smp_n`` whose window would end later
+than 150 cycles before the reset may or may not have ended, so the model leaves PEAK open until the next search. The
+search run adds eighteen reads aimed so that a window ends at each edge from two edges before the register side's
+load to beyond the bus side's sample. The same bench patch saturates MISSES with 65,539 late descriptors in the wrap
+run, finds the edge at which an abort header is counted with two series of clears in the search run, and checks
+the first ``clk_ahb`` edge that takes a transfer after an ``rst_smp_n`` released at a known phase.
