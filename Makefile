@@ -79,6 +79,11 @@ include tools/grade.mk
 include flow/compact.mk
 include tools/compact.mk
 
+# the PEAK register of release 1.6, a metal-only ECO on the compact derivative
+include flow/peak.mk
+include tools/peak.mk
+include flow/peak_handoff.mk
+
 # scan chain description and the shift simulation along it
 include tools/scan.mk
 
@@ -98,9 +103,9 @@ signoff-function:
 # continuous integration: sign-off of the sources and of the ECO's patched sources, the flow through placement with
 # its checks, the equivalence of its netlist, the early sign-off of the placed design, and the project's own checks,
 # each with a broken input
-CI_STEPS := place signoff-function signoff-eco-function signoff-grade84-function signoff-compact-function flow-checks \
-    flow-checks-bad check compact-place compact-floorplan-bad equivalence early scan-shift scan-shift-bad loop-latency \
-    loop-latency-bad reset-x reset-x-bad
+CI_STEPS := place signoff-function signoff-eco-function signoff-grade84-function signoff-compact-function \
+    signoff-compact-eco-function flow-checks flow-checks-bad check compact-place compact-floorplan-bad equivalence early \
+    scan-shift scan-shift-bad loop-latency loop-latency-bad reset-x reset-x-bad
 
 # a failing step whose name is a key of signoff/pending is a listed miss: it is run and reported, with its reason,
 # and does not stop the landing
@@ -124,7 +129,7 @@ ci:
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-release signoff-eco signoff-eco-function signoff-grade84 signoff-grade84-function signoff-compact \
-    signoff-compact-function
+    signoff-compact-function signoff-compact-eco signoff-compact-eco-function
 signoff: final gds final_timing eco-final grade84-final compact-final
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
@@ -161,6 +166,16 @@ signoff-compact: compact-final eco-final
 	signoff run signoff/$(DESIGN_TOP)_compact.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory compact-checks compact-handoff || status=1; \
 	exit $$status
+
+signoff-compact-eco: peak-final compact-final
+	@status=0; \
+	signoff run signoff/$(DESIGN_TOP)_compact_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory peak-checks peak-handoff || status=1; \
+	exit $$status
+
+# the change's patched RTL and bench, for CI
+signoff-compact-eco-function: peak-sources
+	signoff run signoff/$(DESIGN_TOP)_compact_eco.toml --only lock,design,bench --out build/signoff/compact-eco-function
 
 # the derivative's lock, design and bench (release 1.3's sources), for CI
 signoff-compact-function: eco-sources
