@@ -538,41 +538,44 @@ def merge_point(design, side, bit, state, write, address, read_n):
         for k in range(10):
             values[address[k]] = MASK if k == 4 else 0
         return values
+    def leaves(memo):
+        return {n: v for n, v in memo.items() if n not in design.driver or not combinational(design, design.driver[n][0])}
+
+    # A pin takes the bit where, under a PEAK read, the read value follows the pin alone: rising with it (same, the
+    # merge is X | t, X being low under such a read) or falling with it (inverted, X & !t, X high). Each trial holds
+    # the read and draws every other input at random, 64 at a time.
     options = []
     for instance, pin, net in candidates:
         same = inverse = True
-        for _ in range(4):
+        for _ in range(16):
             memo = {}
             values = peak_read()
-            d = evaluate(design, data, values, {}, memo)
-            x = evaluate(design, net, values, {}, memo)
-            if d != 0:
+            if evaluate(design, data, values, {}, memo) != 0:
                 raise SystemExit("assignment: bit %d of the read value is not 0 under a PEAK read" % bit)
-            same = same and x == d
-            inverse = inverse and x == d ^ MASK
+            x = evaluate(design, net, values, {}, memo)
+            if instance == register:
+                low, high = 0, MASK
+            else:
+                low = evaluate(design, data, values, {(instance, pin): 0}, leaves(memo))
+                high = evaluate(design, data, values, {(instance, pin): MASK}, leaves(memo))
+            same = same and low == 0 and high == MASK and x == 0
+            inverse = inverse and low == MASK and high == 0 and x == MASK
         if not (same or inverse):
             continue
-        # the cut at this pin alone must give D | t for any inputs
+        # the changed pin gives the bit itself under a PEAK read
         good = True
-        for _ in range(8):
+        for _ in range(16):
             memo = {}
-            values = {}
-            base = evaluate(design, data, values, {}, memo)
-            a = [evaluate(design, n, values, {}, memo) for n in address[:8]]
-            read = evaluate(design, read_n, values, {}, memo) ^ MASK
-            select = read & a[4]
-            for k in (0, 1, 2, 3, 5, 6, 7):
-                select &= a[k] ^ MASK
-            t = select & random.getrandbits(64)
+            values = peak_read()
+            evaluate(design, data, values, {}, memo)
             x = evaluate(design, net, values, {}, memo)
-            changed = (x | t) if same else (x & (t ^ MASK))
+            bit_value = random.getrandbits(64)
+            changed = (x | bit_value) if same else (x & (bit_value ^ MASK))
             if instance == register:
                 result = changed
             else:
-                kept = {n: v for n, v in memo.items() if n not in design.driver
-                        or not combinational(design, design.driver[n][0])}
-                result = evaluate(design, data, values, {(instance, pin): changed}, kept)
-            if result != base | t:
+                result = evaluate(design, data, values, {(instance, pin): changed}, leaves(memo))
+            if result != bit_value:
                 good = False
                 break
         if not good:
@@ -864,7 +867,7 @@ def main():
                     continue
                 cells = []
                 for kind in template:
-                    options = [o for o in work.free([kind], x_at, limit=700.0) if o not in cells]
+                    options = [o for o in work.free([kind], x_at, limit=1000.0) if o not in cells]
                     if not options:
                         break
                     cells.append(options[0])
