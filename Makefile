@@ -122,21 +122,32 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off of release 1.2's routed design, of the functional ECO on it, of the 84 MHz grade and of the
-# compact derivative, each followed by the project's own checks (for the ECO, the grade and the derivative also their
-# hand-off views, their checks and the bench on their timing netlists), and the digests of the released designs;
-# one sign-off runs at a time, since each takes most of the machine's memory
+# the whole sign-off of release 1.2's routed design, of the functional ECO on it, of the 84 MHz grade, of the compact
+# derivative and of the PEAK change on it, each followed by the project's own checks (for all but release 1.2 also
+# their hand-off views, their checks and the bench on their timing netlists), then the digests of the released
+# designs. The configurations run side by side once release 1.2 is built, with SIGNOFF_PARALLEL sign-offs at a time
+# (flow/release.mk), and each writes its output to build/release/NAME.log.
 SIGNOFF_FLAGS ?=
+
+include flow/release.mk
 
 .PHONY: signoff-release signoff-eco signoff-eco-function signoff-grade84 signoff-grade84-function signoff-compact \
     signoff-compact-function signoff-compact-eco signoff-compact-eco-function
-signoff: final gds final_timing eco-final grade84-final compact-final
+signoff:
+	@mkdir -p $(RELEASE_DIR)
+	@cd $(RELEASE_DIR) && rm -f *.log *.start *.end *.checks summary.txt
+	@case "$(SIGNOFF_PARALLEL)" in ''|*[!0-9]*|0) \
+	    echo "signoff: SIGNOFF_PARALLEL='$(SIGNOFF_PARALLEL)' is not a number of sign-offs"; exit 1;; esac
+	@echo "signoff: $(SIGNOFF_PARALLEL) sign-off at a time, $(THREADS) threads to placement, $(BACKEND_THREADS) after it"
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-grade84 || status=1; \
-	$(MAKE) --no-print-directory signoff-compact || status=1; \
-	$(MAKE) --no-print-directory released-digests || status=1; \
+	$(MAKE) --no-print-directory -k -j release-configurations || status=1; \
+	echo "released-digests: started at $$(date +%H:%M)"; \
+	if $(RELEASE_MAKE) released-digests > $(RELEASE_DIR)/digests.log 2>&1; then digests=passed; \
+	else digests=FAILED; status=1; fi; \
+	$(MAKE) --no-print-directory release-summary; \
+	equal=$$(grep '^released digests: ' $(RELEASE_DIR)/digests.log | tail -1); \
+	printf '%-12s %s, %s\n' digests $$digests "$${equal:-see $(RELEASE_DIR)/digests.log}" \
+	    | tee -a $(RELEASE_DIR)/summary.txt; \
 	exit $$status
 
 signoff-release: final gds final_timing
@@ -225,6 +236,15 @@ runs/compact_congestion.png: $(COMPACT_DIR)/flow/global_route/global_route.odb f
 runs/compact.png: $(COMPACT_DIR)/flow/final/$(DESIGN_TOP).def flow/routed_picture.py
 	klayout -zz -r flow/routed_picture.py -rd def_file=$< -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd out=$@ \
 	    -rd width=1000 -rd height=640
+
+# the compact derivative with the PEAK change: the used spare cells in red, the free ones in light blue, and the
+# peak unit's maximum and mean registers and the register side's read-data register in dark blue
+runs/compact_eco.png: $(PEAK_DIR)/flow/final/$(DESIGN_TOP).def $(PEAK_DIR)/handoff/$(DESIGN_TOP)_used_spares.csv \
+    flow/peak_picture.py
+	klayout -zz -r flow/peak_picture.py -rd def_file=$< -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	    -rd used=$(PEAK_DIR)/handoff/$(DESIGN_TOP)_used_spares.csv \
+	    -rd ends="u_corr_peak.best u_corr_peak.mean_held u_ahb_regs.u_register_side.held_read_data" -rd out=$@ \
+	    -rd width=1000 -rd height=660
 
 # picture of the 84 MHz grade's routed design
 runs/grade84.png: build/grade84/flow/final/$(DESIGN_TOP).def flow/routed_picture.py
