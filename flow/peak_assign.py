@@ -262,6 +262,8 @@ class Assignment:
         return sorted(options, key=lambda s: (distance(s.place, near), s.name))
 
     def use(self, spare, function, inputs, output, length):
+        if spare.used not in (None, "pending"):
+            raise SystemExit("assignment: %s is taken twice, for %s and %s" % (spare.name, spare.used, function))
         spare.used = function
         for pin, net in inputs.items():
             self.connections.append((spare.name, pin, net))
@@ -307,6 +309,14 @@ class Assignment:
         previous = {}
         serial = 0
         found = None
+
+        def path_of(key):
+            # the spare cells on the best path to a search state, so that no chain passes a cell twice
+            names = set()
+            while key[0] != "source":
+                names.add(key[0])
+                key = previous[key][1]
+            return names
         while queue:
             cost, parity, _, node, point, node_reach = heapq.heappop(queue)
             key = (node.name if node else "source", parity)
@@ -318,7 +328,7 @@ class Assignment:
                 break
             for spare in nodes:
                 step = distance(point, spare.place)
-                if step > node_reach or (spare.name, 0) in best and (spare.name, 1) in best:
+                if step > node_reach or (spare.name, 0) in best or (spare.name, 1) in best or spare.name in path_of(key):
                     continue
                 pins, inverting = REPEATER[spare.kind]
                 new_parity = parity ^ int(inverting)

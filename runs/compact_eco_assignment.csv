@@ -161,8 +161,8 @@ complement of u_ahb_regs.u_register_side._0363_,spare_clk_smp_g38_inv_2_0,sky130
 merge of PEAK bit 18,spare_clk_ahb_g67_o21ai_2_7,sky130_fd_sc_hd__o21ai_2,67,1612.3,897.6,A1=@read_peak_n A2=peak_peak18_32 B1=peak_complement_143,peak_merge_142,221
 complement of u_ahb_regs.u_register_side._0366_,spare_clk_smp_g38_inv_2_1,sky130_fd_sc_hd__inv_2,38,1461.9,797.0,A=u_ahb_regs.u_register_side._0366_,peak_complement_145,100
 merge of PEAK bit 19,spare_clk_smp_g45_o21ai_2_7,sky130_fd_sc_hd__o21ai_2,45,1609.1,960.2,A1=@read_peak_n A2=peak_peak19_31 B1=peak_complement_145,peak_merge_144,0
-repeater of merge19,spare_clk_smp_g45_inv_2_1,sky130_fd_sc_hd__inv_2,45,1608.6,962.9,A=peak_merge_144,peak_merge19_146,0
-repeater of merge19,spare_clk_smp_g45_inv_2_1,sky130_fd_sc_hd__inv_2,45,1608.6,962.9,A=peak_merge19_146,peak_merge19_147,265
+repeater of merge19,spare_clk_smp_g45_inv_2_1,sky130_fd_sc_hd__inv_2,45,1608.6,962.9,A=peak_merge_144,peak_merge19_146,5
+repeater of merge19,spare_clk_smp_g45_inv_2_0,sky130_fd_sc_hd__inv_2,45,1610.5,965.6,A=peak_merge19_146,peak_merge19_147,269
 merge of PEAK bit 20,spare_clk_smp_g45_mux2_2_8,sky130_fd_sc_hd__mux2_2,45,1608.2,973.8,A0=u_ahb_regs.u_register_side._0369_ A1=peak_peak20_28 S=@read_peak,peak_merge_148,280
 merge of PEAK bit 21,spare_clk_smp_g45_a21oi_2_6,sky130_fd_sc_hd__a21oi_2,45,1607.7,976.5,A1=@read_peak A2=peak_peak21_30 B1=u_ahb_regs.u_register_side._0372_,peak_merge_149,0
 repeater of merge21,spare_clk_smp_g45_nor2_2_4,sky130_fd_sc_hd__nor2_2,45,1609.1,968.3,A=peak_merge_149,peak_merge21_150,263
@@ -173,26 +173,26 @@ merge of PEAK bit 23,spare_clk_smp_g33_nand2_2_3,sky130_fd_sc_hd__nand2_2,33,128
 complement of u_ahb_regs.u_register_side._0378_,spare_clk_smp_g57_inv_2_0,sky130_fd_sc_hd__inv_2,57,1319.7,780.6,A=u_ahb_regs.u_register_side._0378_,peak_complement_156,100
 merge output of PEAK bit 23,spare_clk_smp_g33_nand2_2_2,sky130_fd_sc_hd__nand2_2,33,1282.5,916.6,A=peak_merge_n_155 B=peak_complement_156,peak_merge_154,135
 merge of PEAK bit 24,spare_clk_smp_g45_nand2_2_2,sky130_fd_sc_hd__nand2_2,45,1610.0,971.0,A=@read_peak B=peak_peak24_27,peak_merge_n_158,7
-complement of u_ahb_regs.u_register_side._0380_,spare_clk_smp_g45_inv_2_0,sky130_fd_sc_hd__inv_2,45,1610.5,965.6,A=u_ahb_regs.u_register_side._0380_,peak_complement_159,100
+complement of u_ahb_regs.u_register_side._0380_,spare_clk_smp_g44_inv_2_1,sky130_fd_sc_hd__inv_2,44,1638.1,799.7,A=u_ahb_regs.u_register_side._0380_,peak_complement_159,100
 merge output of PEAK bit 24,spare_clk_smp_g45_nand2_2_3,sky130_fd_sc_hd__nand2_2,45,1608.2,965.6,A=peak_merge_n_158 B=peak_complement_159,peak_merge_157,432
 merge of PEAK bit 25,spare_clk_ahb_g67_nand2_2_2,sky130_fd_sc_hd__nand2_2,67,1583.3,908.5,A=@read_peak B=peak_peak25_34,peak_merge_n_161,228
-complement of u_ahb_regs.u_register_side._0382_,spare_clk_smp_g44_inv_2_1,sky130_fd_sc_hd__inv_2,44,1638.1,799.7,A=u_ahb_regs.u_register_side._0382_,peak_complement_162,100
+complement of u_ahb_regs.u_register_side._0382_,spare_clk_smp_g49_inv_2_0,sky130_fd_sc_hd__inv_2,49,1805.0,919.4,A=u_ahb_regs.u_register_side._0382_,peak_complement_162,100
 merge output of PEAK bit 25,spare_clk_smp_g38_nand2_2_3,sky130_fd_sc_hd__nand2_2,38,1461.0,802.4,A=peak_merge_n_161 B=peak_complement_162,peak_merge_160,607
 merge of PEAK bit 26,spare_clk_smp_g44_mux2_2_8,sky130_fd_sc_hd__mux2_2,44,1641.7,802.4,A0=u_ahb_regs.u_register_side._0384_ A1=peak_peak26_38 S=@read_peak,peak_merge_163,655
 merge of PEAK bit 27,spare_clk_smp_g44_nand2_2_3,sky130_fd_sc_hd__nand2_2,44,1639.4,799.7,A=@read_peak B=peak_peak27_40,peak_merge_n_165,280
-complement of u_ahb_regs.u_register_side._0386_,spare_clk_smp_g49_inv_2_0,sky130_fd_sc_hd__inv_2,49,1805.0,919.4,A=u_ahb_regs.u_register_side._0386_,peak_complement_166,100
+complement of u_ahb_regs.u_register_side._0386_,spare_clk_smp_g49_inv_2_1,sky130_fd_sc_hd__inv_2,49,1806.9,916.6,A=u_ahb_regs.u_register_side._0386_,peak_complement_166,100
 merge output of PEAK bit 27,spare_clk_smp_g49_nand2_2_2,sky130_fd_sc_hd__nand2_2,49,1800.0,919.4,A=peak_merge_n_165 B=peak_complement_166,peak_merge_164,0
-repeater of merge27,spare_clk_smp_g49_inv_2_1,sky130_fd_sc_hd__inv_2,49,1806.9,916.6,A=peak_merge_164,peak_merge27_167,0
-repeater of merge27,spare_clk_smp_g49_inv_2_1,sky130_fd_sc_hd__inv_2,49,1806.9,916.6,A=peak_merge27_167,peak_merge27_168,718
-complement of u_ahb_regs.u_register_side._0388_,spare_clk_smp_g32_inv_2_0,sky130_fd_sc_hd__inv_2,32,1297.7,799.7,A=u_ahb_regs.u_register_side._0388_,peak_complement_170,100
+repeater of merge27,spare_clk_smp_g59_inv_2_0,sky130_fd_sc_hd__inv_2,59,1830.8,859.5,A=peak_merge_164,peak_merge27_167,593
+repeater of merge27,spare_clk_smp_g32_inv_2_0,sky130_fd_sc_hd__inv_2,32,1297.7,799.7,A=peak_merge27_167,peak_merge27_168,779
+complement of u_ahb_regs.u_register_side._0388_,spare_clk_smp_g57_inv_2_1,sky130_fd_sc_hd__inv_2,57,1323.9,772.5,A=u_ahb_regs.u_register_side._0388_,peak_complement_170,100
 merge of PEAK bit 28,spare_clk_smp_g49_a21oi_2_6,sky130_fd_sc_hd__a21oi_2,49,1812.9,916.6,A1=@read_peak A2=peak_peak28_14 B1=peak_complement_170,peak_merge_169,0
-repeater of merge28,spare_clk_smp_g59_inv_2_0,sky130_fd_sc_hd__inv_2,59,1830.8,859.5,A=peak_merge_169,peak_merge28_171,594
-repeater of merge28,spare_clk_smp_g57_inv_2_1,sky130_fd_sc_hd__inv_2,57,1323.9,772.5,A=peak_merge28_171,peak_merge28_172,781
+repeater of merge28,spare_clk_smp_g59_nand2_2_3,sky130_fd_sc_hd__nand2_2,59,1834.5,856.8,A=peak_merge_169 B=peak_merge_169,peak_merge28_171,595
+repeater of merge28,spare_clk_smp_g32_inv_2_1,sky130_fd_sc_hd__inv_2,32,1296.3,799.7,A=peak_merge28_171,peak_merge28_172,782
 merge of PEAK bit 29,spare_clk_smp_g49_nand2_2_3,sky130_fd_sc_hd__nand2_2,49,1804.6,916.6,A=@read_peak B=peak_peak29_20,peak_merge_n_174,86
 complement of u_ahb_regs.u_register_side._0391_,spare_clk_smp_g59_inv_2_1,sky130_fd_sc_hd__inv_2,59,1833.6,854.1,A=u_ahb_regs.u_register_side._0391_,peak_complement_175,100
 merge output of PEAK bit 29,spare_clk_smp_g59_nand2_2_2,sky130_fd_sc_hd__nand2_2,59,1833.6,859.5,A=peak_merge_n_174 B=peak_complement_175,peak_merge_173,774
 merge of PEAK bit 30,spare_clk_smp_g49_mux2_2_8,sky130_fd_sc_hd__mux2_2,49,1816.5,916.6,A0=u_ahb_regs.u_register_side._0168_ A1=peak_peak30_16 S=@read_peak,peak_merge_176,721
-complement of u_ahb_regs.u_register_side._0395_,spare_clk_smp_g32_inv_2_1,sky130_fd_sc_hd__inv_2,32,1296.3,799.7,A=u_ahb_regs.u_register_side._0395_,peak_complement_178,100
+complement of u_ahb_regs.u_register_side._0395_,spare_clk_smp_g48_inv_2_0,sky130_fd_sc_hd__inv_2,48,1802.3,794.2,A=u_ahb_regs.u_register_side._0395_,peak_complement_178,100
 merge of PEAK bit 31,spare_clk_smp_g49_o21ai_2_7,sky130_fd_sc_hd__o21ai_2,49,1819.3,919.4,A1=@read_peak_n A2=peak_peak31_18 B1=peak_complement_178,peak_merge_177,0
 repeater of merge31,spare_clk_smp_g59_mux2_2_8,sky130_fd_sc_hd__mux2_2,59,1844.6,862.2,A0=peak_merge_177,peak_merge31_179,791
 enable tree,spare_clk_smp_g57_nand2_2_3,sky130_fd_sc_hd__nand2_2,57,1325.3,775.2,A=@enable B=@enable,peak_enable_180,333
@@ -204,27 +204,27 @@ enable tree,spare_clk_smp_g47_nand2_2_3,sky130_fd_sc_hd__nand2_2,47,1808.3,625.6
 enable_n tree,spare_clk_smp_g42_nand2_2_3,sky130_fd_sc_hd__nand2_2,42,1634.4,451.5,A=@enable_n B=@enable_n,peak_enable_n_186,360
 enable_n tree,spare_clk_smp_g28_inv_2_0,sky130_fd_sc_hd__inv_2,28,1134.8,628.3,A=@enable_n,peak_enable_n_187,372
 enable_n tree,spare_clk_smp_g48_nand2_2_3,sky130_fd_sc_hd__nand2_2,48,1800.0,794.2,A=@enable_n B=@enable_n,peak_enable_n_188,361
-enable_n tree,spare_clk_smp_g48_inv_2_0,sky130_fd_sc_hd__inv_2,48,1802.3,794.2,A=@enable_n,peak_enable_n_189,201
-enable_n tree,spare_clk_smp_g48_inv_2_1,sky130_fd_sc_hd__inv_2,48,1806.4,794.2,A=@enable_n,peak_enable_n_190,515
+enable_n tree,spare_clk_smp_g48_inv_2_1,sky130_fd_sc_hd__inv_2,48,1806.4,794.2,A=@enable_n,peak_enable_n_189,205
+enable_n tree,spare_clk_smp_g48_nand2_2_2,sky130_fd_sc_hd__nand2_2,48,1802.3,799.7,A=@enable_n B=@enable_n,peak_enable_n_190,522
 enable_n tree,spare_clk_smp_g28_nand2_2_3,sky130_fd_sc_hd__nand2_2,28,1129.3,622.9,A=@enable_n B=@enable_n,peak_enable_n_191,11
 repeater of enable_n,spare_clk_smp_g42_nor2_2_5,sky130_fd_sc_hd__nor2_2,42,1641.3,443.4,A=net5682,peak_enable_n_192,176
 repeater of enable_n,spare_clk_smp_g46_nor2_2_4,sky130_fd_sc_hd__nor2_2,46,1804.1,457.0,A=peak_enable_n_192,peak_enable_n_193,3
-repeater of enable_n,spare_clk_smp_g46_nand2_2_2,sky130_fd_sc_hd__nand2_2,46,1804.1,459.7,A=peak_enable_n_193 B=peak_enable_n_193,peak_enable_n_194,337
+repeater of enable_n,spare_clk_smp_g46_nand2_2_2,sky130_fd_sc_hd__nand2_2,46,1804.1,459.7,A=peak_enable_n_193 B=peak_enable_n_193,peak_enable_n_194,342
 repeater of enable_n,spare_clk_smp_g36_o21ai_2_7,sky130_fd_sc_hd__o21ai_2,36,1472.9,435.2,A1=net5682 B1=net5682,peak_enable_n_195,198
 repeater of enable_n,spare_clk_smp_g30_mux2_2_8,sky130_fd_sc_hd__mux2_2,30,1307.3,467.8,A0=peak_enable_n_195,peak_enable_n_196,333
 read_peak tree,spare_clk_smp_g32_nand2_2_2,sky130_fd_sc_hd__nand2_2,32,1299.0,799.7,A=@read_peak B=@read_peak,peak_read_peak_197,217
-read_peak tree,spare_clk_smp_g59_nand2_2_3,sky130_fd_sc_hd__nand2_2,59,1834.5,856.8,A=@read_peak B=@read_peak,peak_read_peak_198,625
-read_peak tree,spare_clk_smp_g48_nand2_2_2,sky130_fd_sc_hd__nand2_2,48,1802.3,799.7,A=@read_peak B=@read_peak,peak_read_peak_199,421
-read_peak tree,spare_clk_fec_g66_nand2_2_2,sky130_fd_sc_hd__nand2_2,66,1822.5,794.2,A=@read_peak B=@read_peak,peak_read_peak_200,334
+read_peak tree,spare_clk_fec_g66_nand2_2_2,sky130_fd_sc_hd__nand2_2,66,1822.5,794.2,A=@read_peak B=@read_peak,peak_read_peak_198,612
+read_peak tree,spare_clk_fec_g66_inv_2_1,sky130_fd_sc_hd__inv_2,66,1829.9,797.0,A=@read_peak,peak_read_peak_199,452
+read_peak tree,spare_clk_fec_g66_inv_2_0,sky130_fd_sc_hd__inv_2,66,1824.8,791.5,A=@read_peak,peak_read_peak_200,344
 read_peak tree,spare_clk_smp_g29_nand2_2_3,sky130_fd_sc_hd__nand2_2,29,1122.4,797.0,A=@read_peak B=@read_peak,peak_read_peak_201,179
-read_peak tree,spare_clk_fec_g66_inv_2_1,sky130_fd_sc_hd__inv_2,66,1829.9,797.0,A=@read_peak,peak_read_peak_202,100
-repeater of read_peak,spare_clk_smp_g33_nor2_2_4,sky130_fd_sc_hd__nor2_2,33,1283.9,913.9,A=peak_decode_read_peak_9,peak_read_peak_203,0
-repeater of read_peak,spare_clk_smp_g33_nor2_2_4,sky130_fd_sc_hd__nor2_2,33,1283.9,913.9,A=peak_read_peak_203,peak_read_peak_204,278
-repeater of read_peak,spare_clk_smp_g45_nor2_2_5,sky130_fd_sc_hd__nor2_2,45,1605.9,965.6,A=peak_decode_read_peak_9,peak_read_peak_205,251
-repeater of read_peak,spare_clk_smp_g49_nor2_2_5,sky130_fd_sc_hd__nor2_2,49,1808.3,916.6,A=peak_read_peak_205,peak_read_peak_206,141
+read_peak tree,spare_clk_fec_g66_nand2_2_3,sky130_fd_sc_hd__nand2_2,66,1835.4,797.0,A=@read_peak B=@read_peak,peak_read_peak_202,21
+repeater of read_peak,spare_clk_smp_g33_nor2_2_4,sky130_fd_sc_hd__nor2_2,33,1283.9,913.9,A=peak_decode_read_peak_9,peak_read_peak_203,133
+repeater of read_peak,spare_clk_smp_g32_nor2_2_5,sky130_fd_sc_hd__nor2_2,32,1294.9,791.5,A=peak_read_peak_203,peak_read_peak_204,178
+repeater of read_peak,spare_clk_smp_g45_nor2_2_5,sky130_fd_sc_hd__nor2_2,45,1605.9,965.6,A=peak_decode_read_peak_9,peak_read_peak_205,254
+repeater of read_peak,spare_clk_smp_g49_nor2_2_4,sky130_fd_sc_hd__nor2_2,49,1810.6,916.6,A=peak_read_peak_205,peak_read_peak_206,145
 read_peak_n tree,spare_clk_smp_g29_nand2_2_2,sky130_fd_sc_hd__nand2_2,29,1121.0,802.4,A=@read_peak_n B=@read_peak_n,peak_read_peak_n_207,391
-read_peak_n tree,spare_clk_fec_g66_inv_2_0,sky130_fd_sc_hd__inv_2,66,1824.8,791.5,A=@read_peak_n,peak_read_peak_n_208,592
-repeater of read_peak_n,spare_clk_smp_g57_nor2_2_5,sky130_fd_sc_hd__nor2_2,57,1336.8,783.4,A=peak_decode_read_peak_9,peak_read_peak_n_209,0
-repeater of read_peak_n,spare_clk_smp_g57_nor2_2_5,sky130_fd_sc_hd__nor2_2,57,1336.8,783.4,A=peak_read_peak_n_209,peak_read_peak_n_210,235
-repeater of read_peak_n,spare_clk_smp_g49_nor2_2_4,sky130_fd_sc_hd__nor2_2,49,1810.6,916.6,A=peak_decode_read_peak_9,peak_read_peak_n_211,0
-repeater of read_peak_n,spare_clk_smp_g49_nor2_2_4,sky130_fd_sc_hd__nor2_2,49,1810.6,916.6,A=peak_read_peak_n_211,peak_read_peak_n_212,139
+read_peak_n tree,spare_clk_smp_g53_inv_2_0,sky130_fd_sc_hd__inv_2,53,1964.7,916.6,A=@read_peak_n,peak_read_peak_n_208,607
+repeater of read_peak_n,spare_clk_smp_g57_nor2_2_5,sky130_fd_sc_hd__nor2_2,57,1336.8,783.4,A=peak_decode_read_peak_9,peak_read_peak_n_209,55
+repeater of read_peak_n,spare_clk_smp_g32_nor2_2_4,sky130_fd_sc_hd__nor2_2,32,1300.4,802.4,A=peak_read_peak_n_209,peak_read_peak_n_210,179
+repeater of read_peak_n,spare_clk_smp_g49_nor2_2_5,sky130_fd_sc_hd__nor2_2,49,1808.3,916.6,A=peak_decode_read_peak_9,peak_read_peak_n_211,87
+repeater of read_peak_n,spare_clk_smp_g59_a21oi_2_6,sky130_fd_sc_hd__a21oi_2,59,1838.6,859.5,B1=peak_read_peak_n_211,peak_read_peak_n_212,183

@@ -22,7 +22,7 @@ layers = ["met5", "via4"]
 reason = "the change is made after the derivative's base masks, by metal and via connections of its spare cells, so that only the masks of met1 to met4 and their vias change"
 
 # goals of the ECO, from the spare-cell assignment made before any routing (runs/compact_eco_assignment.csv, written
-# by flow/peak_assign.py): no cell added, removed, resized or moved, and 228 new nets with 109 existing nets whose pins
+# by flow/peak_assign.py): no cell added, removed, resized or moved, and 228 new nets with 110 existing nets whose pins
 # change
 [[goal]]
 figure = "cells_added"
@@ -42,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 337
+max = 338
 
 # The change touches the peak unit, the register side, the register block's wrapper and the top. Their mutants are
 # drawn; the other units, unchanged since release 1.2 and drawn by that release's configuration, are simulated as
