@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements alone, in three passes (ordinary operation; limits, errors and mode
 changes; budgets), and again in a second reading of the plan. The plan and limits of the 84 MHz grade were reviewed
 in the same way against the requirements and release 1.3's records (rows G). The plan of the compact derivative was
-reviewed in the same way against the requirements and release 1.3's records (rows CD). Each row gives the failing
+reviewed in the same way against the requirements and release 1.3's records (rows CD), and the plan of the
+metal-only change of release 1.6 against the requirements and release 1.5's records (rows M). Each row gives the failing
 case that was shown, its severity, the fix now in the specification, and the test or run that covers it. Bench runs
 are named by their plusargs (see tb/), flow runs by their record in runs/.
 
@@ -231,3 +232,51 @@ are named by their plusargs (see tb/), flow runs by their record in runs/.
      - The floorplan check holds the die's aspect to 1.5 to 1.7.
      - the floorplan check, and its run on a copy of the placed design with a 2.0 to 1 die, which must fail
        (``make compact-floorplan-bad``)
+   * - M1
+     - Equivalence would fail. The patched RTL's synthesis names the PEAK registers after the RTL, the change's
+       netlist holds spare flip-flops named after their groups, and a PEAK register written with the domain's
+       asynchronous reset does not match a spare flip-flop, which has no reset pin, cleared through D: a reset
+       between edges clears one at once and the other at the next edge.
+     - serious
+     - PEAK has no reset, like the peak unit's data registers, so the RTL's registers are of the spares' kind. A
+       one-bit trial showed that sign-off's base_layers check matches cells by kind and place, but that a renamed
+       spare counts as one cell added and one removed, which the change's goals forbid; the spares keep their names
+       and the equivalence matches them to the RTL's registers.
+     - sign-off's equivalence of the change's final netlist with the patched RTL's synthesis; the one-bit trial and
+       the reset_smp run's PEAK reads across two resets (runs/compact_eco.rst)
+   * - M2
+     - The spare count fitted in total but not by kind or place. With a capture and clear per bit, 32 captured
+       bits, 32 read merges and repeaters need about 150 to 270 cells and 64 of the 68 MUX2 cells, while the
+       register side holds about three groups.
+     - serious
+     - The mean field reads the peak unit's existing mean register, so only the 16 maximum bits are captured, with
+       no clear. Each function is assigned to a named spare, with its estimated length, from the routed layout
+       before any routing. The assignment showed a further fault of the same kind: only four groups lie within the
+       slew reach of the peak unit's registers, and they cannot take all 32 bits out within the slew limit.
+     - the assignment (runs/compact_eco_assignment.csv, runs/compact_eco.rst) and the used and free spare lists of
+       the hand-off
+   * - M3
+     - The metal-only rule as written forbade the change itself: PEAK reaches the read value only by moving an
+       existing cell's input pin, and every repair that puts a spare into an existing path moves one too.
+     - moderate
+     - Existing cells' input pins may move to a spare's output; no cell is added, removed, moved or resized; every
+       moved pin is listed in the hand-off.
+     - sign-off's frozen check (base layers, ports, pins, pin order, outline, met5 and via4) and the moved-pin list
+       of the hand-off (``make peak-handoff``)
+   * - M4
+     - Spare flip-flops on a gated clock net beside the correlator would miss the capture edge when the gate is
+       closed at the end of the window.
+     - moderate
+     - Only spare flip-flops on an ungated clk_smp net hold PEAK. The assignment takes capture flip-flops whose
+       clock pins lead through buffers alone to the clock multiplexer of clk_smp, which all 122 do.
+     - the bench's comparison of PEAK after every search on the change's routed netlist (``make peak-handoff``,
+       gate-sim) and on sign-off's gate-level runs
+   * - M5
+     - A read could return a mix of two searches: with PEAK merged at the read-data register's D pin and selected by
+       the held address alone, a window ending between the register side's load and the bus side's sample changes
+       the word on the way.
+     - moderate
+     - PEAK is merged into the read value ahead of the read-data register's load enable.
+     - the search run's eighteen PEAK reads aimed at each edge from two before the register side's load to beyond
+       the bus side's sample, on the RTL and on the routed netlist; the same run fails on an RTL with the merge
+       after the load enable

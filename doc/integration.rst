@@ -12,6 +12,51 @@ made from the same build. Release 1.2 (commit c999f53, runs/release.rst) has thi
 826898f) and 1.0 (commit 881c206) had earlier layouts with the same outline; 1.0 also had other pin positions on the
 north edge.
 
+PEAK change on the compact derivative
+-------------------------------------
+
+Release 1.6 adds the read-only register PEAK at 0x040 to the compact derivative (doc/plan.rst, section PEAK
+register; doc/interface.rst, section PEAK) by a metal-only change of release 1.5's routed layout: spare cells'
+inputs move from their tie cells to logic nets, their outputs drive new nets, and 32 input pins of the register
+side's read-value cells move to spare outputs. The changed derivative is not signed off. Its new wires break the
+slew limit of the constraints at the slow corner and five read paths of PEAK miss setup there, because the spare
+cells near the peak unit cannot carry its 32 bits within the slew limit (runs/compact_eco.rst). A top that needs a
+signed-off block keeps release 1.5's derivative, whose base masks the change shares. ``make peak-handoff`` writes the
+changed derivative's views into ``build/compact_eco/handoff`` under release 1.5's file names, with the lists below.
+
+What stays the same for the top:
+
+- every cell, its place and orientation, with taps, fill and decap cells, so the base masks; the mask comparison of
+  release 1.5's and the change's GDS finds no base or grid layer changed;
+- the ports, pin shapes, pin order, outline, the met5 supply straps and via4, held by sign-off's frozen check
+  against release 1.5's routed layout;
+- the scan chains and their description: the 16 flip-flops of PEAK are on no chain;
+- every port budget, clock and mode.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - with the PEAK change
+     - release 1.5's derivative
+   * - masks
+     - mcon, met1, via, met2, via2, met3, via3 and met4 (``alyssum_sync_masks.csv``)
+     - as released
+   * - spare cells
+     - 228 used (``alyssum_sync_used_spares.csv``), 588 free (``alyssum_sync_free_spares.csv``)
+     - 816 free
+   * - moved pins
+     - 32 input pins of existing cells (``alyssum_sync_moved_pins.csv``)
+     - none
+   * - scan coverage
+     - 16 non-scan flip-flops, the capture of the window maximum, are neither controlled nor observed in scan
+     - every flip-flop on a chain
+   * - timing views
+     - the change's own Liberty, netlists and SPEF; setup at func ss misses, see runs/compact_eco.rst
+     - as released
+
 Compact derivative
 ------------------
 
