@@ -23,8 +23,10 @@ peak-sources: $(PEAK_SOURCE_DIR)/patched
 peak-synth: $(PEAK_SOURCE_DIR)/patched
 	@$(MAKE) --no-print-directory $(PEAK_SYNTH_DIR)/$(DESIGN_TOP).v SYNTH_DIR=$(PEAK_SYNTH_DIR) RTL_FILES="$(PEAK_RTL_FILES)"
 
-# the derivative's routed layout, which its own rules make
+# the derivative's routed layout, which its own rules make (in the top-level make only)
+ifeq ($(COMPACT_VIEWS),)
 $(PEAK_START).def $(PEAK_START).v $(PEAK_START).odb: compact-final ;
+endif
 
 # the spare-cell assignment, from the derivative's routed layout, before any routing (runs/compact_eco_assignment.csv
 # is the committed copy of the assignment and is checked against it)
