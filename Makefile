@@ -178,7 +178,7 @@ signoff-compact: compact-final eco-final
 	$(MAKE) --no-print-directory compact-checks compact-handoff || status=1; \
 	exit $$status
 
-signoff-compact-eco: peak-final compact-final
+signoff-compact-eco: peak-final compact-final eco-final
 	@status=0; \
 	signoff run signoff/$(DESIGN_TOP)_compact_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory peak-checks peak-handoff || status=1; \
