@@ -70,20 +70,26 @@ close $input
 puts "reconnect: $created nets created, $connected pins connected, [dict size $changed_nets] nets changed"
 
 # no cell is added, removed, moved, turned or given another master
-set count 0
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set now [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
-    set name [$inst getName]
-    if {[dict exists $start_cells $name] && [dict get $start_cells $name] ne $now} {
-        error "reconnect: $name changed from [dict get $start_cells $name] to $now"
+proc check_cells {block start_cells} {
+    set count 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set now [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+        set name [$inst getName]
+        if {![dict exists $start_cells $name]} {
+            error "reconnect: $name ([lindex $now 0]) was added"
+        }
+        if {[dict get $start_cells $name] ne $now} {
+            error "reconnect: $name changed from [dict get $start_cells $name] to $now"
+        }
+        incr count
     }
-    incr count
+    if {$count != [dict size $start_cells]} {
+        error "reconnect: $count cells against [dict size $start_cells] at the start"
+    }
+    puts "reconnect: $count cells, each of the start's kind, place and orientation"
 }
-if {$count != [dict size $start_cells]} {
-    error "reconnect: $count cells against [dict size $start_cells] at the start"
-}
-puts "reconnect: $count cells, each of the start's kind, place and orientation"
+check_cells $block $start_cells
 
 set output [open $stage_dir/changed_nets.txt w]
 puts $output [join [lsort [dict keys $changed_nets]] \n]
@@ -115,9 +121,11 @@ foreach net [$block getNets] {
 }
 puts "reconnect: $rerouted nets to route, [llength $held] held"
 global_route -end_incremental
-# with the other wires held, the last violations may need a second call, which goes on from the wires of the first
+# with the other wires held, the last violations may need a second call, which goes on from the wires of the first;
+# the router's own cure of antenna violations adds diodes and load gates, so it is left to the antenna stage
 for {set call 1} {$call <= 3} {incr call} {
-    detailed_route -output_drc $stage_dir/violations.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 -no_timing
+    detailed_route -output_drc $stage_dir/violations.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 -no_timing \
+        -skip_antennas
     if {[file size $stage_dir/violations.rpt] == 0} {
         break
     }
@@ -158,7 +166,8 @@ if {[file size $stage_dir/violations.rpt] > 0} {
         dict set changed_nets [$net getName] 1
     }
     puts "reconnect: [llength $released] held nets let go at the violations left: [lmap net $released {$net getName}]"
-    detailed_route -output_drc $stage_dir/violations.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 -no_timing
+    detailed_route -output_drc $stage_dir/violations.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 -no_timing \
+        -skip_antennas
 }
 puts "reconnect: [file size $stage_dir/violations.rpt] bytes of routing violations left"
 set output [open $stage_dir/changed_nets.txt w]
@@ -167,6 +176,7 @@ close $output
 foreach net $held {
     $net clearSpecial
 }
+check_cells $block $start_cells
 global_connect
 write_db $stage_dir/route.odb
 write_def $stage_dir/route.def
