@@ -55,3 +55,17 @@ alyssum_sync_compact,setup_slack_ns,0.445668
 alyssum_sync_compact,synth_cells,54804
 alyssum_sync_compact,timed_endpoints,49247
 alyssum_sync_compact,wire_length_um,3.22102e+06
+alyssum_sync_compact_eco,bench_burst_mbaud,76.19
+alyssum_sync_compact_eco,cell_area_um2,853271
+alyssum_sync_compact_eco,core_area_um2,2.77887e+06
+alyssum_sync_compact_eco,die_area_um2,2.99954e+06
+alyssum_sync_compact_eco,excepted_endpoints,2708
+alyssum_sync_compact_eco,exceptions,20
+alyssum_sync_compact_eco,hold_slack_ns,0.039513
+alyssum_sync_compact_eco,max_delays_ns,64.404
+alyssum_sync_compact_eco,period_ns,12.5
+alyssum_sync_compact_eco,power_mw,91.4797
+alyssum_sync_compact_eco,setup_slack_ns,-2.39992
+alyssum_sync_compact_eco,synth_cells,55044
+alyssum_sync_compact_eco,timed_endpoints,49279
+alyssum_sync_compact_eco,wire_length_um,3.29295e+06
