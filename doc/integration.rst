@@ -23,6 +23,7 @@ slew limit of the constraints at the slow corner and five read paths of PEAK mis
 cells near the peak unit cannot carry its 32 bits within the slew limit (runs/compact_eco.rst). A top that needs a
 signed-off block keeps release 1.5's derivative, whose base masks the change shares. ``make peak-handoff`` writes the
 changed derivative's views into ``build/compact_eco/handoff`` under release 1.5's file names, with the lists below.
+The lists and figures are from the release run in a fresh clone of f59717d (runs/release.rst, Release 1.6).
 
 What stays the same for the top:
 
@@ -51,7 +52,9 @@ What differs:
      - 32 input pins of existing cells (``alyssum_sync_moved_pins.csv``)
      - none
    * - scan coverage
-     - 16 non-scan flip-flops, the capture of the window maximum, are neither controlled nor observed in scan
+     - the 16 capture flip-flops of the window maximum, non-scan spare cells, are neither controlled nor observed in
+       scan: 16 of 11,478 registers (0.14%), and the merge logic that only they feed is tested through the mean
+       field's paths alone
      - every flip-flop on a chain
    * - timing views
      - the change's own Liberty, netlists and SPEF; setup at func ss misses, see runs/compact_eco.rst

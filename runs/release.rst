@@ -1,6 +1,78 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 adds the PEAK change on the compact derivative (runs/compact_eco.rst), which is not signed off, beside
+the four designs of release 1.5, whose layouts it keeps. A single ``make signoff`` of all five configurations side
+by side would take about 4 h 25 min to 5 h 20 min on this machine, one sign-off at a time; after the change's three
+attempts it could not land within the session, so release 1.6's release run is the change's sign-off with the
+digest check of the other four at one commit.
+
+The release run used a fresh clone of f59717d with an empty build folder (2026-12-22, 04:52 to 06:13):
+
+- ``make eco-final peak-final`` (21 min): release 1.2 and the ECO to their final views, the derivative from its
+  floorplan to GDS, the change's assignment, reconnection and route, antenna stage and final views. The change's
+  routed DEF and final netlist are byte for byte those of the working build, whose sign-off record is
+  runs/signoff.csv's ``alyssum_sync_compact_eco`` rows;
+- ``make peak-checks peak-handoff`` (46 min);
+- after the record's commit b811884 (runs/signoff.csv and signoff/pending only) was pulled into the clone,
+  ``signoff run signoff/alyssum_sync_compact_eco.toml --release -j 8`` (40 min 42 s) and ``make released-digests``
+  (7 min 12 s, with the grade built anew).
+
+Four earlier starts in fresh clones were stopped and not used. In c00f89f the change's assignment named the
+derivative's final views with no rule that a fresh clone could follow; in ed159d0 the rule added for them overrode the
+derivative's own final rules; in d0e6d83 the sign-off refused --record together with --release, and its layout came
+from the route stage as then committed, which still let the router add antenna cells; and 8a4c8d5 was stopped when
+it was found that the route and antenna stages' changes had not been committed. f59717d holds them.
+
+The change's sign-off with the release bars fails on the items that ``signoff/pending`` lists, as the release bars
+fail every open item, and passes everything else, the record of the same figures included:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 493 s
+    PASS  equiv        6 of 6 items passed, 599 s
+    FAIL  electrical   7 of 19 items passed, 619 s
+            fail slew/func/ss_100C_1v60: 331 pins over; worst spare_clk_smp_g48_inv_2_0/A 5.668 ns (at most 0.75)
+            fail capacitance/func/ss_100C_1v60: 9 pins over; worst u_ahb_regs.u_register_side._1077_/Y 174.5 fF
+    FAIL  slack        44 of 45 items passed, 626 s
+            fail setup/func/ss_100C_1v60: -2.3999 ns (at least 0), u_ahb_regs.u_register_side.state[2]$_DFFE_PP0P_/Q
+            to u_ahb_regs.u_register_side.held_read_data[31]$_DFFE_PP_/D
+    PASS  lvs          11 of 11 items passed, 1310 s
+    FAIL  gatesim      23 of 24 items passed, 2192 s
+            fail final/test=wrap,seed=12: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+    PASS  drc          3 of 3 items passed, 2430 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL alyssum_sync_compact_eco (not signed off): 28 passed; failed: gatesim, slack, electrical
+
+Its own checks all passed: the slew check of the flow at func and shift ss (343 pins over the limit and 9 over the
+load limit on the flow's own extraction, listed and not gating), ``make clocks`` (clk_smp 3.018 ns at ss, skew
+0.463 ns; hold buffers 289 cells, 0.19%, none added), reset-x, the scan shift through the eight chains on the routed
+netlist (11,462 flops, seven lockup latches), the timing loop (7 stages), reset timing, the hand-off views with the
+plain, Liberty and timing checks (six scenes), each broken input failing as it must, the change's twelve bench runs on
+the timing netlist (76.19 Mbaud; the wrap run with the MISSES saturation in 830 s, 903 s in all) with the broken
+workload run failing, the used spare list (228 cells), the free spare list (588) and the moved pins (32), each with
+its broken copy failing, and the mask comparison (mcon, met1 to met4 and via to via3 change; no base or grid layer),
+which passed release 1.5's GDS against itself and failed, as it must, on a copy with one cell moved by a site.
+
+The digest check:
+
+::
+
+    pass  release-1.2: build/flow/final/alyssum_sync.def equals the release run of 9d81ffc's
+    pass  release-1.2: build/flow/final/alyssum_sync.v equals the release run of 9d81ffc's
+    pass  release-1.3: build/eco/flow/final/alyssum_sync.def equals the release run of 9d81ffc's
+    pass  release-1.3: build/eco/flow/final/alyssum_sync.v equals the release run of 9d81ffc's
+    pass  grade-84: build/grade84/flow/final/alyssum_sync.def equals the release run of dc97fc4's
+    pass  grade-84: build/grade84/flow/final/alyssum_sync.v equals the release run of dc97fc4's
+    pass  compact-1.5: build/compact/flow/final/alyssum_sync.def equals the release run of b5dda95's
+    pass  compact-1.5: build/compact/flow/final/alyssum_sync.v equals the release run of b5dda95's
+    released digests: 8 of 8 files equal
+    released-digests-bad: failed as expected on the changed netlist
+
 Release 1.5
 -----------
 

@@ -268,6 +268,26 @@ Runs
      - 0
      - 853,271 in 2,999,538 um2 of die; SIGNOFF PASS; clk_smp 3.007 ns at ss, skew 0.457 ns; hold cells 0.19%;
        816 spare cells
+   * - `compact_eco <compact_eco.rst>`_ (PEAK change)
+     - metal-only change on the derivative's routed layout: reconnection, route with the other nets held,
+       antenna bridges, final views and GDS; checks, hand-off views, whole sign-off with --record
+     - func ss -2.400 at 9 endpoints, tt 3.996, ff 4.439; shift ss 15.965 (sign-off); func ss -2.339 (flow)
+     - func ss -8.82 (sign-off)
+     - func 0.279 / 0.117 / 0.040, shift 0.328 / 0.163 / 0.083 (ss / tt / ff)
+     - the derivative's; 32 tracks left by the incremental route of the changed nets, none after detailed route
+     - 0
+     - 853,271, no cell added; SIGNOFF FAIL, 27 passed (slew 331 pins at ss, worst 5.668 ns; load 9 pins; setup;
+       the wrap run on the routed netlist); 228 spare cells used, 337 nets rerouted
+   * - `release <release.rst>`_ (1.6)
+     - fresh clone of f59717d: ``make eco-final peak-final``, ``make peak-checks peak-handoff``, then at b811884
+       the change's sign-off with --release and ``make released-digests``
+     - as compact_eco (PEAK change)
+     - func ss -8.82
+     - 0.040 (func ff)
+     - as compact_eco
+     - 0
+     - SIGNOFF FAIL for the PEAK change, 28 passed with the record (failed: the listed slew, load, setup and
+       gate-level wrap run); every own check passed; 8 of 8 released digests equal; release 1.6
    * - `release <release.rst>`_ (1.5)
      - ``make -k signoff-compact released-digests`` of b5dda95 from a fresh clone with --release (the derivative,
        and the digests of release 1.2, the ECO and the grade)
