@@ -53,8 +53,7 @@ What differs:
      - none
    * - scan coverage
      - the 16 capture flip-flops of the window maximum, non-scan spare cells, are neither controlled nor observed in
-       scan: 16 of 11,478 registers (0.14%), and the merge logic that only they feed is tested through the mean
-       field's paths alone
+       scan: 16 of 11,478 registers (0.14%)
      - every flip-flop on a chain
    * - timing views
      - the change's own Liberty, netlists and SPEF; setup at func ss misses, see runs/compact_eco.rst
