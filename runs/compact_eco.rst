@@ -140,7 +140,8 @@ miss setup at func ss by up to 2.400 ns (sign-off's record run). The worst are t
 register's bits 24 to 31 (o2bb2ai_1 and o21ai_0 in the register side's north strip, up to 174.5 fF against
 43.95 fF), which must reach merge cells 380 to 450 um further south, since the read value of those bits follows
 no other pin under a PEAK read. The setup misses run from the register side's state through the register read's
-decode, the read-select tree and those merges. Each would need cells that no metal-only change can add.
+decode, the read-select tree and those merges. Each would need cells that no metal-only change can add. The split
+of these paths into logic, wire, derate and skew (``make worst-paths``) was not run for the change.
 
 .. list-table::
    :header-rows: 1
