@@ -84,6 +84,10 @@ include flow/peak.mk
 include tools/peak.mk
 include flow/peak_handoff.mk
 
+# the compact derivative respun with PEAK in its RTL, release 1.7
+include flow/compact_peak.mk
+include tools/compact_peak.mk
+
 # scan chain description and the shift simulation along it
 include tools/scan.mk
 
@@ -104,8 +108,8 @@ signoff-function:
 # its checks, the equivalence of its netlist, the early sign-off of the placed design, and the project's own checks,
 # each with a broken input
 CI_STEPS := place signoff-function signoff-eco-function signoff-grade84-function signoff-compact-function \
-    signoff-compact-eco-function flow-checks flow-checks-bad check compact-place compact-floorplan-bad equivalence early \
-    scan-shift scan-shift-bad loop-latency loop-latency-bad reset-x reset-x-bad
+    signoff-compact-eco-function signoff-compact-peak-function flow-checks flow-checks-bad check compact-place \
+    compact-floorplan-bad equivalence early scan-shift scan-shift-bad loop-latency loop-latency-bad reset-x reset-x-bad
 
 # a failing step whose name is a key of signoff/pending is a listed miss: it is run and reported, with its reason,
 # and does not stop the landing
@@ -123,7 +127,7 @@ ci:
 	test $$failed -eq 0
 
 # the whole sign-off of release 1.2's routed design, of the functional ECO on it, of the 84 MHz grade, of the compact
-# derivative and of the PEAK change on it, each followed by the project's own checks (for all but release 1.2 also
+# derivative, of the PEAK change on it and of the derivative respun with PEAK, each followed by the project's own checks (for all but release 1.2 also
 # their hand-off views, their checks and the bench on their timing netlists), then the digests of the released
 # designs. The configurations run side by side once release 1.2 is built, with SIGNOFF_PARALLEL sign-offs at a time
 # (flow/release.mk), and each writes its output to build/release/NAME.log.
@@ -132,7 +136,8 @@ SIGNOFF_FLAGS ?=
 include flow/release.mk
 
 .PHONY: signoff-release signoff-eco signoff-eco-function signoff-grade84 signoff-grade84-function signoff-compact \
-    signoff-compact-function signoff-compact-eco signoff-compact-eco-function
+    signoff-compact-function signoff-compact-eco signoff-compact-eco-function signoff-compact-peak \
+    signoff-compact-peak-function
 signoff:
 	@mkdir -p $(RELEASE_DIR)
 	@cd $(RELEASE_DIR) && rm -f *.log *.start *.end *.checks summary.txt
@@ -184,6 +189,16 @@ signoff-compact-eco: peak-final compact-final eco-final
 	$(MAKE) --no-print-directory peak-checks peak-handoff || status=1; \
 	exit $$status
 
+signoff-compact-peak: compact-peak-final peak-final compact-final eco-final
+	@status=0; \
+	signoff run signoff/$(DESIGN_TOP)_compact_peak.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory compact-peak-checks compact-peak-handoff || status=1; \
+	exit $$status
+
+# the respin's sources (release 1.6's patched RTL and bench), for CI
+signoff-compact-peak-function: compact-peak-sources
+	signoff run signoff/$(DESIGN_TOP)_compact_peak.toml --only lock,design,bench --out build/signoff/compact-peak-function
+
 # the change's patched RTL and bench, for CI
 signoff-compact-eco-function: peak-sources
 	signoff run signoff/$(DESIGN_TOP)_compact_eco.toml --only lock,design,bench --out build/signoff/compact-eco-function
@@ -196,11 +211,12 @@ signoff-compact-function: eco-sources
 signoff-grade84-function: grade84-sources
 	signoff run signoff/$(DESIGN_TOP)_84.toml --only lock,design,bench --out build/signoff/grade84-function
 
-# the released designs (release 1.2, the ECO, the 84 MHz grade and the compact derivative) as built now against the
-# digests of the routed DEF and final netlist that their own release runs signed off (runs/released_designs.sha256,
-# written by flow/digests.py); then the same check with one netlist changed by a comment line, which must fail
+# the released designs (release 1.2, the ECO, the 84 MHz grade, the compact derivative and release 1.6's PEAK change)
+# as built now against the digests of the routed DEF and final netlist that their own release runs built
+# (runs/released_designs.sha256, written by flow/digests.py); then the same check with one netlist changed by a comment
+# line, which must fail
 .PHONY: released-digests released-digests-bad
-released-digests: final eco-final grade84-final compact-final
+released-digests: final eco-final grade84-final compact-final peak-final
 	python3 flow/digests.py check runs/released_designs.sha256
 	@$(MAKE) --no-print-directory released-digests-bad
 

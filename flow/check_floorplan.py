@@ -16,6 +16,11 @@ SIDES = [
     ("north", r"clk_ahb|rst_ahb_n|desc_.*|ahb_.*"),
     ("south", r"scan_.*"),
 ]
+# the macros that bound the pin groups' stretches (flow/pins.tcl), and a pin's reach from a macro's edge
+SLOT_MACROS = {"replay_lo": "u_replay_lo.u_sram", "replay_hi": "u_replay_hi.u_sram",
+               "fifo_lo": "u_sym_fifo.u_fifo_lo.u_sram", "fifo_hi": "u_sym_fifo.u_fifo_hi.u_sram",
+               "drift_table": "u_drift_table.u_sram"}
+PIN_REACH = 20.0
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "HI", "LO", "SUM", "COUT"}
 CLOCK_MUX = re.compile(r"(?:^|\.)u_clk_(smp|fec|ahb)_mux\.")
 FIRST_STAGE = re.compile(r"\.stage1(\$|$)")
@@ -92,8 +97,10 @@ def read_def(path):
         place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*([-\d]+)\s+([-\d]+)\s*\)", statement)
         direction = re.search(r"DIRECTION\s+(\S+)", statement)
         use = re.search(r"USE\s+(\S+)", statement)
+        shape = re.search(r"LAYER\s+\S+\s+\(\s*[-\d]+\s+[-\d]+\s*\)\s*\(\s*[-\d]+\s+[-\d]+\s*\)", statement)
         pins[words[1]] = {
             "direction": direction[1] if direction else "",
+            "shape": " ".join(shape[0].split()) if shape else "",
             "supply": bool(use and use[1] in ("POWER", "GROUND")),
             "layers": layers,
             "x": float(place[1]) / units if place else None,
@@ -315,6 +322,52 @@ def scan_chains(checker, design, cells, settings):
     checker.check(found_chains == expected, f"{found_chains} scan chains of {expected}")
 
 
+def slot(checker, design, cells, settings, slot_path):
+    """Pins as copied from the slot's layout, macro places against it, and each pin group within the stretch of edge
+    that the macros leave it, as flow/pins.tcl draws the stretches."""
+    source = read_def(slot_path)
+    signals = [name for name, pin in source["pins"].items() if not pin["supply"]]
+    differ = [name for name in signals if name not in design["pins"]
+              or (design["pins"][name]["x"], design["pins"][name]["y"], design["pins"][name]["shape"])
+              != (source["pins"][name]["x"], source["pins"][name]["y"], source["pins"][name]["shape"])]
+    checker.check(not differ, f"{len(signals) - len(differ)} of {len(signals)} signal pins as in {slot_path}"
+                  + (": " + ", ".join(differ[:8]) if differ else ""))
+    moved = []
+    for name, component in design["components"].items():
+        if not cells[component["master"]]["class"].startswith("BLOCK"):
+            continue
+        before = source["components"].get(name)
+        if before is None or (before["x"], before["y"], before["orientation"]) != \
+                (component["x"], component["y"], component["orientation"]):
+            moved.append(f"{name} at ({component['x']:.3f}, {component['y']:.3f}) {component['orientation']}")
+    print(("note  " if moved else "pass  ") + "macros " + ("moved from the slot's places: " + ", ".join(moved)
+                                                          if moved else "at the slot's places"))
+    boxes = {macro["name"]: macro["box"] for macro in placed_macros(design, cells)}
+    missing = [name for name in SLOT_MACROS.values() if name not in boxes]
+    if missing:
+        checker.check(False, "stretches: no macro " + ", ".join(missing))
+        return
+    box = {role: boxes[name] for role, name in SLOT_MACROS.items()}
+    die_height = design["die"][3]
+    centre = (box["drift_table"][2] + box["fifo_hi"][0]) / 2
+    span = float(settings.get("NORTH_PIN_SPAN", 160))
+    stretches = {
+        "west": (box["replay_lo"][3] + PIN_REACH, die_height - PIN_REACH),
+        "east": (box["fifo_lo"][3] + PIN_REACH, box["fifo_hi"][1] - PIN_REACH),
+        "north": (centre - span / 2, centre + span / 2),
+        "south": (box["replay_hi"][2] + PIN_REACH, box["fifo_lo"][0] - PIN_REACH),
+    }
+    for side, pattern in SIDES:
+        low, high = stretches[side]
+        along = "y" if side in ("west", "east") else "x"
+        group = [name for name in signals if re.fullmatch(pattern, re.sub(r"\[\d+\]$", "", name))
+                 and name != "clk_smp" and name in design["pins"]]
+        outside = [name for name in group if not low <= design["pins"][name][along] <= high]
+        checker.check(not outside, f"{len(group)} {side} pins within their stretch of {low:.2f} to {high:.2f} um"
+                      + (": " + ", ".join(outside[:8]) + (f" and {len(outside) - 8} more" if len(outside) > 8 else "")
+                         if outside else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -324,6 +377,8 @@ def main():
                         help="planned utilization of the core less macros, in %% (LOW-HIGH)")
     parser.add_argument("--aspect", help="planned range of the die's width over its height (LOW-HIGH); "
                                          "reported with the band between the macro rows")
+    parser.add_argument("--slot", help="routed DEF of the layout whose slot the design takes: pins as copied from it, "
+                                       "macro places, and each pin group within its stretch of edge")
     arguments = parser.parse_args()
     cells = read_lefs(arguments.lefs)
     design = read_def(arguments.def_file)
@@ -336,6 +391,8 @@ def main():
     pin_sides(checker, design)
     routing_layers(checker, design, settings)
     scan_chains(checker, design, cells, settings)
+    if arguments.slot:
+        slot(checker, design, cells, settings, arguments.slot)
     if checker.failures:
         print(f"floorplan check: {len(checker.failures)} failed")
         sys.exit(1)

@@ -1,6 +1,6 @@
 # logs, locks and summary
 RELEASE_DIR := build/release
-RELEASE_CONFIGURATIONS := release eco grade84 compact compact-eco
+RELEASE_CONFIGURATIONS := release eco grade84 compact compact-eco compact-peak
 SIGNOFF_CMD ?= signoff
 # cores of each sign-off run, pinned like the builds' threads
 SIGNOFF_CORES ?= 8
@@ -47,6 +47,11 @@ release_build_compact-eco := peak-final
 release_checks_compact-eco := peak-checks peak-handoff
 release_keep_compact-eco = $(RELEASE_KEEP)
 
+release_config_compact-peak := signoff/$(DESIGN_TOP)_compact_peak.toml
+release_build_compact-peak := compact-peak-final
+release_checks_compact-peak := compact-peak-checks compact-peak-handoff
+release_keep_compact-peak = $(RELEASE_KEEP)
+
 # Two own checks start a make of their own, which takes nothing as it stands. The derivative's floorplan check on a
 # bad outline walks release 1.2's placement, and the grade's slot check walks the ECO's final views. The checks that
 # walk the same folder take turns on its lock.
@@ -58,6 +63,8 @@ release_locks_compact := flow
 # order of the configurations
 release-build-eco release-build-grade84 release-build-compact: release-build-release
 release-build-compact-eco: release-build-compact
+# the respin's sources are release 1.6's patched copy, whose stages the change's build walks too
+release-build-compact-peak: release-build-compact-eco
 release-run-grade84 release-run-compact: release-build-eco
 
 .PHONY: release-configurations $(foreach name,$(RELEASE_CONFIGURATIONS),release-build-$(name) release-run-$(name))

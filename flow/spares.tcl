@@ -104,6 +104,56 @@ for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitc
         }
     }
 }
+# where changes land (flip-flops that match SPARE_FOCUS) groups stand at the middle of each square of
+# SPARE_FOCUS_PITCH that holds SPARE_FOCUS_FLOPS of them, and replace the grid places within half a grid pitch
+if {[info exists ::env(SPARE_FOCUS)] && $::env(SPARE_FOCUS) ne ""} {
+    set focus_pitch [expr {round($::env(SPARE_FOCUS_PITCH) * $micron)}]
+    set focus_flops {}
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || ![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach pattern $::env(SPARE_FOCUS) {
+            if {[string match $pattern [$inst getName]]} {
+                lassign [centre $inst] x y
+                dict lappend focus_flops [bucket_of $x $y $focus_pitch] [list $x $y]
+                break
+            }
+        }
+    }
+    set focus_places {}
+    foreach {bucket points} $focus_flops {
+        if {[llength $points] < $::env(SPARE_FOCUS_FLOPS)} {
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point $points {
+            set sum_x [expr {$sum_x + [lindex $point 0]}]
+            set sum_y [expr {$sum_y + [lindex $point 1]}]
+        }
+        set count [llength $points]
+        lappend focus_places [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] focus {}]
+    }
+    set kept {}
+    foreach place $places {
+        set replaced 0
+        foreach focus $focus_places {
+            if {abs([lindex $focus 0] - [lindex $place 0]) <= $pitch / 2
+                && abs([lindex $focus 1] - [lindex $place 1]) <= $pitch / 2} {
+                set replaced 1
+                break
+            }
+        }
+        if {!$replaced} {
+            lappend kept $place
+        }
+    }
+    puts [format "spares: %d focus groups, %d grid places replaced" [llength $focus_places] \
+        [expr {[llength $places] - [llength $kept]}]]
+    set places [concat $kept $focus_places]
+}
+
 # a unit's group takes the domain of most of the unit's own flip-flops
 foreach unit $::env(SPARE_UNITS) {
     set sum_x 0.0
