@@ -155,13 +155,16 @@ signoff:
 	    | tee -a $(RELEASE_DIR)/summary.txt; \
 	exit $$status
 
+# the SRAM LEF copies that every configuration's layout checks name (signoff/alyssum_sync.common.toml)
+SIGNOFF_MACRO_VIEWS := $(foreach macro,$(MACROS),$(FLOW_DIR)/lib/$(macro).lef)
+
 signoff-release: final gds final_timing
 	@status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clocks checks flow-checks check || status=1; \
 	exit $$status
 
-signoff-eco: eco-final
+signoff-eco: eco-final $(SIGNOFF_MACRO_VIEWS)
 	@status=0; \
 	signoff run signoff/$(DESIGN_TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks eco-handoff || status=1; \
@@ -171,25 +174,25 @@ signoff-eco: eco-final
 signoff-eco-function: eco-sources
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench --out build/signoff/eco-function
 
-signoff-grade84: grade84-final eco-final
+signoff-grade84: grade84-final eco-final $(SIGNOFF_MACRO_VIEWS)
 	@status=0; \
 	signoff run signoff/$(DESIGN_TOP)_84.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory grade84-checks grade84-handoff || status=1; \
 	exit $$status
 
-signoff-compact: compact-final eco-final
+signoff-compact: compact-final eco-final $(SIGNOFF_MACRO_VIEWS)
 	@status=0; \
 	signoff run signoff/$(DESIGN_TOP)_compact.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory compact-checks compact-handoff || status=1; \
 	exit $$status
 
-signoff-compact-eco: peak-final compact-final eco-final
+signoff-compact-eco: peak-final compact-final eco-final $(SIGNOFF_MACRO_VIEWS)
 	@status=0; \
 	signoff run signoff/$(DESIGN_TOP)_compact_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory peak-checks peak-handoff || status=1; \
 	exit $$status
 
-signoff-compact-peak: compact-peak-final peak-final compact-final eco-final
+signoff-compact-peak: compact-peak-final peak-final compact-final eco-final $(SIGNOFF_MACRO_VIEWS)
 	@status=0; \
 	signoff run signoff/$(DESIGN_TOP)_compact_peak.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory compact-peak-checks compact-peak-handoff || status=1; \
