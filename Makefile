@@ -265,6 +265,27 @@ runs/compact_eco.png: $(PEAK_DIR)/flow/final/$(DESIGN_TOP).def $(PEAK_DIR)/hando
 	    -rd ends="u_corr_peak.best u_corr_peak.mean_held u_ahb_regs.u_register_side.held_read_data" -rd out=$@ \
 	    -rd width=1000 -rd height=660
 
+# the respin with PEAK: its PEAK registers (the maximum's capture flip-flops, the mean register and the read-data
+# register) in dark blue and its spare cells in light blue; it uses no spare, so the used list is empty
+runs/compact_peak.png: $(COMPACT_PEAK_FLOW_DIR)/final/$(DESIGN_TOP).def flow/peak_picture.py
+	klayout -zz -r flow/peak_picture.py -rd def_file=$< -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	    -rd used=/dev/null \
+	    -rd ends="u_corr_peak.peak_maximum u_corr_peak.mean_held u_ahb_regs.u_register_side.held_read_data" -rd out=$@ \
+	    -rd width=1000 -rd height=660
+
+# every mask of the respin against release 1.5's GDS (build/compact_peak/handoff/alyssum_sync_masks.csv). The
+# comparison exits with 1 when a base or grid layer differs, which new base layers must; 0 (no base layer changed)
+# or 2 (an input not read) stops make
+COMPACT_PEAK_MASKS := $(COMPACT_PEAK_DIR)/handoff/$(DESIGN_TOP)_masks.csv
+.PHONY: compact-peak-masks
+compact-peak-masks: flow/mask_compare.py
+	@test -f $(COMPACT_PEAK_FLOW_DIR)/final/$(DESIGN_TOP).gds || { echo "compact-peak-masks: make compact-peak-final first"; exit 1; }
+	@mkdir -p $(dir $(COMPACT_PEAK_MASKS))
+	@python3 flow/mask_compare.py compare $(PEAK_START_GDS) $(COMPACT_PEAK_FLOW_DIR)/final/$(DESIGN_TOP).gds \
+	    $(COMPACT_PEAK_MASKS) --threads $(THREADS); status=$$?; \
+	if [ $$status -eq 1 ]; then echo "compact-peak-masks: base layers differ from release 1.5's, as a respin's must"; \
+	else echo "compact-peak-masks: comparison exited with $$status, not 1"; exit 1; fi
+
 # picture of the 84 MHz grade's routed design
 runs/grade84.png: build/grade84/flow/final/$(DESIGN_TOP).def flow/routed_picture.py
 	klayout -zz -r flow/routed_picture.py -rd def_file=$< -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd out=$@ \
