@@ -286,6 +286,20 @@ compact-peak-masks: flow/mask_compare.py
 	if [ $$status -eq 1 ]; then echo "compact-peak-masks: base layers differ from release 1.5's, as a respin's must"; \
 	else echo "compact-peak-masks: comparison exited with $$status, not 1"; exit 1; fi
 
+# where the global route's overflow after its repairs lies, in the places that release 1.5's record names (the north
+# mouth of the channel between replay hi and FIFO lo, above replay hi's north-east corner, under the PN table's
+# south-west corner) and two more (the north pins' top, the register side at the foot of the channel between the drift
+# table and FIFO hi): release 1.5's layout, the respin's and each draw of a respin trial (TRIAL)
+CONGESTION_REGIONS := --region mouth=1350,300,1650,450 --region replay_hi_corner=1350,450,1500,600 \
+    --region pn_corner=450,750,600,1050 --region north_pins=1450,1250,1750,1406.24 \
+    --region register_side=1450,850,1650,1000
+.PHONY: compact-peak-congestion
+compact-peak-congestion: flow/congestion_summary.py
+	@for report in $(COMPACT_DIR)/flow/global_route/congestion_repaired.rpt \
+	    $(COMPACT_PEAK_FLOW_DIR)/global_route/congestion_repaired.rpt \
+	    $(if $(TRIAL),$(wildcard $(COMPACT_PEAK_DIR)/trials/$(TRIAL)/d*/global_route/congestion_repaired.rpt)); do \
+	    echo "== $$report"; python3 flow/congestion_summary.py $$report $(CONGESTION_REGIONS) --top 6 || exit 1; done
+
 # picture of the 84 MHz grade's routed design
 runs/grade84.png: build/grade84/flow/final/$(DESIGN_TOP).def flow/routed_picture.py
 	klayout -zz -r flow/routed_picture.py -rd def_file=$< -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd out=$@ \

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Where a global route's overflow lies: the congestion report's tracks over capacity, summed by direction and
-in squares of a given size, largest first, with the macros that border each square named."""
+in squares of a given size, largest first, with the macros that border each square named, and summed over named
+regions (--region NAME=X1,Y1,X2,Y2 in um, a gcell counting where its centre lies)."""
 import argparse
 import re
 from collections import defaultdict
@@ -21,7 +22,15 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--square", type=float, default=100.0)
     parser.add_argument("--top", type=int, default=12)
+    parser.add_argument("--region", action="append", default=[], metavar="NAME=X1,Y1,X2,Y2")
     arguments = parser.parse_args()
+    regions = []
+    for region in arguments.region:
+        match = re.fullmatch(r"([\w.-]+)=([\d.]+),([\d.]+),([\d.]+),([\d.]+)", region)
+        if not match or float(match[2]) >= float(match[4]) or float(match[3]) >= float(match[5]):
+            raise SystemExit(f"congestion summary: region {region!r} is not NAME=X1,Y1,X2,Y2 with X1 < X2, Y1 < Y2")
+        regions.append((match[1], *(float(value) for value in match.groups()[1:])))
+    region_totals = {region[0]: defaultdict(int) for region in regions}
     text = open(arguments.report).read()
     totals = defaultdict(int)
     squares = defaultdict(lambda: defaultdict(int))
@@ -33,8 +42,18 @@ def main():
         x, y = (float(x1) + float(x2)) / 2, (float(y1) + float(y2)) / 2
         key = (int(x // arguments.square), int(y // arguments.square))
         squares[key][kind] += over
+        for name, left, bottom, right, top in regions:
+            if left <= x < right and bottom <= y < top:
+                region_totals[name][kind] += over
     print("overflow: " + ", ".join(f"{kind.lower()} {value}" for kind, value in sorted(totals.items()))
           + f", {sum(totals.values())} tracks")
+    if totals and not squares:
+        raise SystemExit("congestion summary: no gcell was read")
+    for name, left, bottom, right, top in regions:
+        kinds = region_totals[name]
+        print(f"region {name} x {left:.0f}-{right:.0f} y {bottom:.0f}-{top:.0f}: "
+              + (", ".join(f"{kind.lower()} {value}" for kind, value in sorted(kinds.items())) or "none")
+              + f", {sum(kinds.values())} tracks")
     ranked = sorted(squares.items(), key=lambda item: -sum(item[1].values()))
     for (i, j), kinds in ranked[:arguments.top]:
         size = arguments.square
