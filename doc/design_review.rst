@@ -5,7 +5,8 @@ The plan was reviewed against the requirements alone, in three passes (ordinary 
 changes; budgets), and again in a second reading of the plan. The plan and limits of the 84 MHz grade were reviewed
 in the same way against the requirements and release 1.3's records (rows G). The plan of the compact derivative was
 reviewed in the same way against the requirements and release 1.3's records (rows CD), and the plan of the
-metal-only change of release 1.6 against the requirements and release 1.5's records (rows M). Each row gives the failing
+metal-only change of release 1.6 against the requirements and release 1.5's records (rows M), and the plan of the
+respin of release 1.7 against the requirements and release 1.6's records (rows P). Each row gives the failing
 case that was shown, its severity, the fix now in the specification, and the test or run that covers it. Bench runs
 are named by their plusargs (see tb/), flow runs by their record in runs/.
 
@@ -280,3 +281,59 @@ are named by their plusargs (see tb/), flow runs by their record in runs/.
      - the search run's eighteen PEAK reads aimed at each edge from two before the register side's load to beyond
        the bus side's sample, on the RTL and on the routed netlist; the same run fails on an RTL with the merge
        after the load enable
+   * - P1
+     - The MISSES saturation run cannot be shortened: the bench returns each late descriptor as soon as it is taken,
+       the scheduler answers one about every 39 cycles, so saturation takes about 2.56 million ``clk_smp`` cycles,
+       and the bench already has its twelve runs. A patience set from the project's own gate simulation (830 s,
+       under the 20-minute time-out) would be 1, while sign-off's gate simulation of release 1.6 gave no verdict in
+       20 minutes from any of its four starts.
+     - serious
+     - No shorter run is planned. The run's time is measured inside sign-off's gate simulation of the respin's
+       routed netlist from every start, the configuration's patience covers the slowest start by half again, with
+       its reason written in the configuration, and every sign-off time estimate includes the longer gate
+       simulation.
+     - sign-off's gate simulation alone on the respin's routed netlist (``--only gatesim``), with the wrap run's
+       time from each of the four starts (runs/compact_peak.rst, section Gate simulation and patience), and the
+       release run
+   * - P2
+     - All 32 PEAK nets leave the peak unit through the north mouth of the channel between replay hi and FIFO lo,
+       which release 1.5 ends global routing with 11 tracks over (114, 50 and 49 in all on its three draws), and
+       finer-pitch spare groups inside that channel would crowd it further. No global-route bar was set.
+     - serious
+     - Global-route trials of three draws on the respin's netlist and spare plan before they and the macro places
+       are fixed, against release 1.5's figures at the mouth and above replay hi's corner; spare groups at the
+       mouth, not deep in the channel; a region for the result stage and the PEAK registers at the mouth if the
+       overflow rises. The bar of no overflow before detailed routing stays, and a miss is listed.
+     - the trial record with overflow per draw and place (``make compact-peak-trial``, runs/compact_peak.rst,
+       section Global-route trials); the flow's own global route, whose miss is listed in the README
+   * - P3
+     - A timing fallback that moved only the maximum's capture flip-flops beside the register side would leave the
+       mean field read straight from the peak unit's mean register, so its 16 bits would still cross about 1 mm
+       inside the read cycle. Deciding after location-based stitching would force a restitch.
+     - moderate
+     - The fallback registers both fields beside the register side at the mean's edge from the same inputs and
+       enable, cycle for cycle the same, and the choice is made at the first placement, before the chains are
+       stitched.
+     - the worst read paths at func ss from both fields to the read-data register at the first placement, split
+       into start, logic, wire, derate, skew and setup (``make compact-peak-crossing``, runs/compact_peak.rst,
+       section Crossing); sign-off's equivalence; the search run's reads aimed at a window's end on the RTL and on
+       the synthesized and routed netlists
+   * - P4
+     - The pin script placed each pin group from the macros' boxes, so moving a macro by a few um would shift every
+       pin of its edge and break the frozen pins; the 19 scan pins already fill a 126.3 um stretch.
+     - moderate
+     - Pin shapes are copied from release 1.5's routed DEF as they are. A macro moves only with a reason from a
+       trial and only where each group's stretch still holds its copied pins, which the floorplan check reports.
+     - the floorplan check with ``--slot`` on the respin's placed design (``make compact-peak-checks``) and on a copy
+       with FIFO lo moved, where it fails (``make compact-peak-floorplan-bad``); sign-off's frozen check
+   * - P5
+     - Three statements contradicted the records: release 1.6's text on capture flip-flops without scan would have
+       been carried into release 1.7; make signoff cannot sign off all six configurations, since release 1.6's
+       layout is kept as released with its listed failures; the 35 GB memory peak of one sign-off was one sample.
+     - minor
+     - doc/plan.rst gains the paragraph Scan in release 1.7 (section PEAK register) and the section Compact
+       derivative respun; release 1.6's configuration stays OPEN, and the README says which configurations were
+       signed off at which commit; the memory peak was measured again.
+     - the respin's scan chain description and the shift simulation through every chain (``make
+       compact-peak-checks``, ``make compact-peak-handoff``); make signoff's summary lines; the machine's memory
+       sampled over the respin's release run (README, section Sign-off time and memory)

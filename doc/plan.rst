@@ -1068,7 +1068,14 @@ from ``best`` into 16 flip-flops without reset or scan, with a load enable, at t
 merges PEAK into its read value ahead of the read-data register's load enable, so a window that ends after that
 load never reaches the word on its way to the bus. No port, other register or access timing changes. The change is
 a patch on release 1.3's RTL (peak/rtl.patch), made on the compact derivative's routed database of release 1.5 with
-the connections of its spare cells alone. The 16 capture flip-flops are on no scan chain.
+the connections of its spare cells alone. In release 1.6 the 16 capture flip-flops are spare flip-flops on no scan
+chain, so a scan test does not reach them, and this holds for release 1.6 alone.
+
+Scan in release 1.7. Release 1.7 (section Compact derivative respun) synthesizes the same patch anew, so the 16
+capture flip-flops are ordinary flip-flops of synthesis with their load enable. Scan replaces them like every other
+``clk_smp`` flip-flop without reset, and they stand on the eight ``clk_smp`` chains, which are balanced again over
+the larger flip-flop count. PEAK's function, its missing reset and its read timing are release 1.6's; only its
+test reach differs.
 
 The reference model gives PEAK after every searched window, and the bench reads PEAK between the bus operations of
 every run and compares each value with the model's sequence. Two searches go unread, one in the workload run, whose
@@ -1079,3 +1086,69 @@ search run adds eighteen reads aimed so that a window ends at each edge from two
 load to beyond the bus side's sample. The same bench patch saturates MISSES with 65,539 late descriptors in the wrap
 run, finds the edge at which an abort header is counted with two series of clears in the search run, and checks
 the first ``clk_ahb`` edge that takes a transfer after an ``rst_smp_n`` released at a known phase.
+
+Compact derivative respun
+-------------------------
+
+Release 1.7 puts PEAK into the next spin of the compact derivative's base layers. Its function is release 1.6's
+exactly: release 1.3's RTL with peak/rtl.patch, and the model and bench with peak/model.patch and peak/bench.patch,
+so the two releases are one function at every port and register, cycle for cycle (section PEAK register). Its
+synthesis is new, of the patched RTL, and every mask is new. Release 1.6's layout stays as it was released and is
+not signed off. The configuration is ``alyssum_sync_compact_peak``, under the derivative's limits
+(``alyssum_sync_compact.limits.toml``), and it is built under build/compact_peak by the release's stage scripts
+with the settings of flow/compact_peak.mk.
+
+Slot. The respin takes release 1.5's slot in the hub chip. The die is release 1.5's, 2,133.02 x 1,406.24 um, the
+six macros stand at release 1.5's places, and the met5 straps keep release 1.5's pitch and offset. The signal pins
+are copied shape for shape from release 1.5's routed DEF (``PIN_SOURCE_DEF`` with no ``PIN_SOURCE_SHIFT``), not
+placed again from the macros' boxes, since the pin script spreads each edge's group over the stretch that the
+macros leave and a macro moved by a few um would move every pin of its edge. A macro may move only with a reason
+from a placement trial, and only where each pin group's stretch still holds its copied pins. The floorplan check's
+option ``--slot`` reports both on the placed design, the pins as copied, the macro places and each group's stretch,
+and it is run once on a copy whose FIFO lo is moved, where it must fail (``make compact-peak-floorplan-bad``). No
+macro moved. The [frozen] table of the sign-off configuration holds ports, pins, pin order and outline to release
+1.5's routed DEF.
+
+Crossing. The 32 PEAK bits leave the peak unit in the channel between replay hi and FIFO lo and reach the register
+side in the north strip, about 1 mm apart. Both fields cross inside the register read path: the maximum from its
+capture flip-flops beside the peak unit, the mean from the peak unit's mean register. The worst read paths of both
+fields to the read-data register were judged at the first placement with ideal clocks, split into start, logic,
+wire, derate, skew and setup (``make compact-peak-crossing``, runs/compact_peak.rst). Both fit one cycle at func ss
+with more than 6 ns of slack, so neither field is registered beside the register side, and the chains were stitched
+on that netlist. Had they not fitted, both fields would have been registered there at the mean's edge, from the same
+inputs and enable.
+
+Spare plan. The spare cells are about the same share of the cell count as in release 1.5 (1.0 to 1.5%), but they
+stand where changes land and are sized for the hops that release 1.6 needed. Each group has release 1.5's cells
+(section Compact derivative, table cells of a spare group) and one ``sky130_fd_sc_hd__buf_4`` for hops of a few
+hundred um. The groups stand on release 1.5's 170 um grid, but among the flip-flops where changes land (the register
+side with its counters, and the peak unit's search control and result stage, ``SPARE_FOCUS``) a group stands at the
+middle of those flip-flops in each 85 um square that holds at least 12 of them (``SPARE_FOCUS_PITCH``,
+``SPARE_FOCUS_FLOPS``), and these replace the grid places within half a grid pitch. At the peak unit these groups
+follow its result and search-control registers, which stand in the band at the channel's north mouth, so the finer
+pitch does not crowd the channel itself. Spare
+flip-flops keep release 1.5's rule: non-scan, on their domain's clock net ahead of the tree, on no chain.
+
+The plan is judged by one figure on the routed layout, at release 1.6's measured wire value of 0.3 fF per um of
+Manhattan distance: for each flip-flop of the register side and of the peak unit, the free spare logic cells within
+the slew reach of its output, and the reach of the drive-4 repeaters, against release 1.5's (``make
+compact-peak-reach``, runs/compact_peak.rst).
+
+Global route. All 32 PEAK nets leave the peak unit through the channel's north mouth, which release 1.5 ends global
+routing with 11 tracks over. The respin's netlist and spare plan were therefore routed globally on three placement
+draws before the spare plan and the macro places were fixed (``make compact-peak-trial``), against release 1.5's
+figures at that mouth and above replay hi's corner. Had the overflow there risen, the peak unit's result stage and
+the PEAK registers would have been placed at the mouth by a region; it did not rise, and no region is set. The bar
+of section Compact derivative stays: detailed routing starts with no global-route overflow, and a miss is listed
+with its figure and cause (runs/compact_peak.rst and the README).
+
+Verification. The patched bench (PEAK after every search of every run, the reads aimed at a window's end, MISSES
+saturation and ABORTS at the clearing edge) runs on the RTL, the synthesized netlist and the routed netlist.
+Synthesis is checked for equivalence with the patched RTL. Scan shift through every chain, the scan chain
+description, four-state reset, the timing loop, the floorplan check and the hand-off checks are release 1.5's. The
+MISSES saturation run takes about 2.56 million ``clk_smp`` cycles and cannot be shortened, so its time on the routed
+netlist was measured inside sign-off's own gate simulation from every start, and the configuration's patience
+covers the slowest start by half again (runs/compact_peak.rst).
+
+Unchanged. Every target is the base grade's and the derivative's (section Compact derivative, Unchanged), with the
+die at most 3,000,000 um2.
