@@ -1,6 +1,78 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 adds the compact derivative respun with PEAK (runs/compact_peak.rst) beside the five designs of release
+1.6, whose layouts it keeps. Its release run is the respin's sign-off with the release bars, its own checks and
+hand-off views, and the digest check of the other five designs, at one commit in one fresh clone; a single ``make
+signoff`` of all six would take about 5 h 10 min to 6 h 10 min one sign-off at a time (README, section Sign-off time
+and memory) and was not run.
+
+The release run used a fresh clone of fd0a66e with an empty build folder (2026-12-22, 12:36 to 15:29), on a
+machine of 15 cores and 47 GB:
+
+- ``make final gds final_timing eco-final compact-final peak-final compact-peak-final`` with ``THREADS=8
+  BACKEND_THREADS=8`` (28 min): release 1.2 and the ECO, the derivative, release 1.6's change and the respin to
+  their final views. The respin's routed DEF and final netlist have the digests (sha256 a010211... and 9cb6093...) of
+  the build of the same scripts on the machine that this one replaced. The clone then took f11caf4 (a make rule for the picture and
+  the mask comparison, and the tools' README; no stage input changed);
+- the sign-off record there, ``signoff run signoff/alyssum_sync_compact_peak.toml --record -j 8`` (52 min):
+  SIGNOFF PASS, 30 passed, committed as 276215b (runs/signoff.csv and a reason in signoff/pending);
+- after 276215b was pulled into the clone, ``make signoff-compact-peak SIGNOFF_FLAGS=--release THREADS=8
+  BACKEND_THREADS=8``: the sign-off with the release bars (46 min 17 s), then ``make compact-peak-checks
+  compact-peak-handoff`` (35 min; 1 h 21 min for the whole command, 13:58 to 15:20);
+- ``make released-digests`` (7 min, with the 84 MHz grade built anew).
+
+One earlier start of the record on the same machine's predecessor was not used: its layout checks stopped because the
+configuration names the SRAM LEF copies under build/flow/lib, which only release 1.2's rules made; since fd0a66e
+every ``make signoff-*`` target makes them.
+
+The sign-off with the release bars:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 299 s
+    PASS  electrical   19 of 19 items passed, 317 s
+    PASS  slack        45 of 45 items passed, 332 s
+    PASS  frozen       4 of 4 items passed, 424 s
+    PASS  lvs          11 of 11 items passed, 1266 s
+    PASS  drc          3 of 3 items passed, 2034 s
+    PASS  gatesim      24 of 24 items passed, 2771 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS alyssum_sync_compact_peak: 31 passed; not applicable: rebuilt, levels, faults
+
+Its own checks all passed: ``make clocks`` (clk_smp 2.991 ns at ss with 0.331 ns skew, 1.652 and 1.107 ns at tt and
+ff; clk_fec 1.251 ns and clk_ahb 1.209 ns at ss; hold buffers 300 cells, 0.26%), the flow checks in both modes, the
+floorplan check with the slot (244 of 244 pins as copied, the macros at the slot's places, every group within its
+stretch) and its broken copy with FIFO lo moved 40 um west failing as it must, reset-x (4,825 output samples known),
+the scan chain description and the shift through the eight chains on the routed netlist (11,478 flip-flops, 7 lockup
+latches, 1,947 shifts), the timing loop (7 stages), reset timing at ss, tt and ff, the hand-off views with the
+plain, Liberty and timing checks (six scenes, the hand-off timer within 5 ps of the flow's hold), each broken input
+failing as it must, the twelve bench runs of release 1.6's bench on the timing netlist (76.19 Mbaud; the wrap run in
+650 s, 700 s in all) with the broken workload run failing, the spare list (962 cells in 74 groups) checked against
+the routed DEF and against runs/compact_peak_spares.csv with its broken copy failing, and the spare reach
+(runs/compact_peak.rst, section Spare plan and reach).
+
+The digest check:
+
+::
+
+    pass  release-1.2: build/flow/final/alyssum_sync.def equals the release run of 9d81ffc's
+    pass  release-1.2: build/flow/final/alyssum_sync.v equals the release run of 9d81ffc's
+    pass  release-1.3: build/eco/flow/final/alyssum_sync.def equals the release run of 9d81ffc's
+    pass  release-1.3: build/eco/flow/final/alyssum_sync.v equals the release run of 9d81ffc's
+    pass  grade-84: build/grade84/flow/final/alyssum_sync.def equals the release run of dc97fc4's
+    pass  grade-84: build/grade84/flow/final/alyssum_sync.v equals the release run of dc97fc4's
+    pass  compact-1.5: build/compact/flow/final/alyssum_sync.def equals the release run of b5dda95's
+    pass  compact-1.5: build/compact/flow/final/alyssum_sync.v equals the release run of b5dda95's
+    pass  peak-1.6: build/compact_eco/flow/final/alyssum_sync.def equals the release run of b811884's
+    pass  peak-1.6: build/compact_eco/flow/final/alyssum_sync.v equals the release run of b811884's
+    released digests: 10 of 10 files equal
+    released-digests-bad: failed as expected on the changed netlist
+
 Release 1.6
 -----------
 

@@ -278,6 +278,26 @@ Runs
      - 0
      - 853,271, no cell added; SIGNOFF FAIL, 27 passed (slew 331 pins at ss, worst 5.668 ns; load 9 pins; setup;
        the wrap run on the routed netlist); 228 spare cells used, 337 nets rerouted
+   * - `compact_peak <compact_peak.rst>`_ (respin with PEAK)
+     - synthesis of release 1.6's patched sources, the layout in release 1.5's slot to final views and GDS; trials,
+       crossing, checks, hand-off views, whole sign-off with --record
+     - func ss 0.291, tt 3.677, ff 4.351; shift ss 14.560 (sign-off); func ss 0.193 (flow)
+     - 0.00
+     - func 0.388 / 0.158 / 0.071, shift 0.388 / 0.198 / 0.100 (ss / tt / ff)
+     - 28 at global route, 24 after its repairs (48, 67 and 24 over three draws), none after detailed route
+     - 0
+     - 850,897 in 2,999,538 um2 of die; SIGNOFF PASS, 30 passed; clk_smp 2.991 ns at ss, skew 0.331 ns; hold cells
+       0.26%; 962 spare cells
+   * - `release <release.rst>`_ (1.7)
+     - fresh clone of fd0a66e: ``make final gds final_timing eco-final compact-final peak-final compact-peak-final``,
+       then at 276215b ``make signoff-compact-peak SIGNOFF_FLAGS=--release`` and ``make released-digests``
+     - as compact_peak
+     - 0.00
+     - 0.071 (func ff)
+     - as compact_peak
+     - 0
+     - SIGNOFF PASS for the respin, 31 passed with the record; every own check passed; 10 of 10 released
+       digests equal; release 1.7
    * - `release <release.rst>`_ (1.6)
      - fresh clone of f59717d: ``make eco-final peak-final``, ``make peak-checks peak-handoff``, then at b811884
        the change's sign-off with --release and ``make released-digests``
