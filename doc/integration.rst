@@ -12,6 +12,99 @@ made from the same build. Release 1.2 (commit c999f53, runs/release.rst) has thi
 826898f) and 1.0 (commit 881c206) had earlier layouts with the same outline; 1.0 also had other pin positions on the
 north edge.
 
+Compact derivative respun with PEAK
+-----------------------------------
+
+Release 1.7 respins the compact derivative with release 1.6's function: release 1.3's RTL with the PEAK register at
+0x040 (doc/plan.rst, sections PEAK register and Compact derivative respun; doc/interface.rst, section PEAK),
+synthesized anew and laid out in new base layers in release 1.5's slot. It is signed off as
+``alyssum_sync_compact_peak`` and replaces, for a top that needs PEAK, release 1.6's metal-only change, which is kept
+as released and is not signed off. ``make compact-peak-handoff`` writes the respin's views into
+``build/compact_peak/handoff`` under release 1.5's file names (GDS, abstract LEF, timing and layout netlists, SPEF of
+three RC corners, Liberty and plain SDC of each mode and corner, the scan chain description), runs their checks with
+their broken inputs and release 1.6's bench on the timing netlist, and adds the spare-cell list
+``alyssum_sync_spares.csv``, checked against the routed DEF with a broken copy that must fail. ``make
+compact-peak-masks`` writes the mask comparison against release 1.5's GDS (``alyssum_sync_masks.csv``). Figures below
+are from the release run's build and sign-off at 276215b; the mask comparison and the picture were made from a copy
+of that build (runs/compact_peak.rst, runs/release.rst, Release 1.7).
+
+What stays the same for the top:
+
+- release 1.6's function at every port and register, cycle for cycle, PEAK included, with its read timing and no
+  reset (doc/interface.rst, section PEAK);
+- the ports, their directions and budgets, the pin shapes, pin order and outline of release 1.5 (2,133.02 x
+  1,406.24 um): the 244 signal pins are copied from release 1.5's routed DEF, and sign-off's [frozen] check holds
+  ports, pins, pin order and outline against it;
+- the six macros at release 1.5's places;
+- the met5 supply straps and via4: the mask comparison finds met5 (drawing, pin and label) and via4 unchanged, and
+  the met2 and met3 pin shapes of the signal pins unchanged;
+- every clock, mode, port budget and target of the derivative, with the scan ports and the shift at 25 MHz.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - respin, release 1.7
+     - derivative, release 1.5
+   * - masks
+     - new: diff, poly, licon1, li1, mcon, met1 to met4 and via to via3, nwell, nsdm, psdm and npc differ (23 of the
+       52 layers in the GDS differ, pins and markers counted); tap and hvtp, via4 and met5 are unchanged
+     - as released
+   * - cells
+     - 55,044 synthesized; 68,080 in the layout with taps, fill, hold buffers and spare cells
+     - 54,804 synthesized, 67,937 in the layout
+   * - scan chains
+     - 11,478 flip-flops, the 16 capture flip-flops of PEAK among them, in chains of 1,434 or 1,435 with 7 lockup
+       latches, in another order; the respin's ``alyssum_sync_scan.json`` must be used
+     - 11,462 flip-flops in chains of 1,432 or 1,433, 7 lockup latches
+   * - hold buffers in the final netlist
+     - 300 cells, 2,200.9 um2, 0.26% of 850,897.3 um2
+     - 289 cells, 1,625 um2, 0.19% of 853,271 um2
+   * - spare cells
+     - 962 in 74 groups, each group with a ``buf_4``; 15 groups stand among the flip-flops of the register side and
+       of the peak unit's search control and result stage on an 85 um pitch (``alyssum_sync_spares.csv``)
+     - 816 in 68 groups on a 170 um grid
+   * - timing views
+     - the respin's own Liberty, netlists and SPEF
+     - as released
+
+Insertion delay and skew of each domain, functional mode, extracted parasitics (ns), from ``make compact-peak-checks``
+of the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - respin: insertion, skew
+     - derivative, release 1.5: insertion, skew
+   * - ``clk_smp``
+     - ss / tt / ff
+     - 2.991, 0.331 / 1.652, 0.202 / 1.107, 0.145
+     - 3.007, 0.457 / 1.670, 0.226 / 1.120, 0.157
+   * - ``clk_fec``
+     - ss / tt / ff
+     - 1.251, 0.100 / 0.699, 0.064 / 0.472, 0.045
+     - 1.359, 0.204 / 0.748, 0.111 / 0.500, 0.075
+   * - ``clk_ahb``
+     - ss / tt / ff
+     - 1.209, 0.076 / 0.662, 0.051 / 0.441, 0.038
+     - 1.206, 0.081 / 0.675, 0.057 / 0.461, 0.045
+
+Worst slack of the block by the flow's final timing, setup / hold in ns: func 0.193 / 0.264 at ss, 3.766 / 0.153 at
+tt and 4.345 / 0.069 at ff; shift 14.661 / 0.395, 16.596 / 0.201 and 17.376 / 0.107 (release 1.5: func ss 0.393 /
+0.294, func ff 4.456 / 0.073). Sign-off, which counts the port budgets
+from the mean clock arrival, reads the worst setup at func ss as 0.291 ns and the worst hold, at func ff, as 0.071
+ns (release 1.5: 0.446 and 0.047 ns). The block's static IR drop is 0.10% (1.86 mV) on VPWR, so the top may add up to
+1.89% at the block's met5 pins.
+
+Spare cells. ``alyssum_sync_spares.csv`` has the columns of release 1.5's list; runs/compact_peak_spares.csv is the
+respin's list, written by flow/spare_list.py from the routed DEF and checked against the build by ``make
+compact-peak-handoff``. A group holds release 1.5's cells and a ``buf_4`` for hops of a few hundred um. A metal-only
+fix of the respin changes its GDS, netlists, SPEF and timing views but not its outline, pins or supply straps.
+
 PEAK change on the compact derivative
 -------------------------------------
 
