@@ -84,9 +84,10 @@ Descriptors
 A descriptor is taken at a ``clk_smp`` edge with ``desc_valid`` and ``desc_ready`` both high. ``desc_ready`` is high
 when the four-entry queue has room, CTRL.enable is 1 and the domain is out of reset. A CTRL write that changes bit 0
 changes ``desc_ready`` at the ``clk_smp`` edge after the one at which the write is done (a rise only when the queue
-has room). A descriptor offered while the
-queue is full waits, with ``desc_valid`` held, until ``desc_ready`` rises; it is never dropped. With three
-descriptors queued ``desc_ready`` alternates high and low, and a fourth is still taken.
+has room). A descriptor offered while the queue is full waits, with ``desc_valid`` held, until ``desc_ready`` rises;
+it is never dropped. A descriptor leaves the queue when the correlator takes its search, which can be long before its
+window, so up to five descriptors can be taken ahead of their windows, four queued and one in the correlator (STATUS
+then reads 0x0C). With three descriptors queued ``desc_ready`` alternates high and low, and a fourth is still taken.
 
 The start field counts valid sample cycles from the accepting edge: the sample cycle taken at that same edge is
 cycle 0. The start must be at least ``160 + H_raw/4`` cycles (H_raw from SEARCH.WIN). A descriptor that comes too
@@ -114,10 +115,12 @@ its own reset until four round trips of a toggling beat, echoed by the other sid
 that the other side was flushed after that reset. A closed write side takes no words and publishes pointer 0; a
 closed read side shows ``sym_valid`` low and drops its queue and reads in flight. After ``rst_fec_n`` the write side
 opens 24 to 26 ``clk_smp`` cycles and the read side 24 to 25 ``clk_fec`` cycles after the release; after
-``rst_smp_n`` the read side closes within 3 ``clk_fec`` edges and both open 23 to 27 cycles after the release. Words still in the FIFO are discarded, ``sym_valid``
-falls even if a word was offered and not taken, and no word written before the flush is delivered after it. After a
-``rst_fec_n`` flush the first words are one abort header for each burst that had words in the FIFO or was being
-written, oldest first, with their sequence numbers and terminals. Traffic then continues with the next burst.
+``rst_smp_n`` the read side closes within 3 ``clk_fec`` edges and each side opens 23 to 27 cycles of its own clock
+after the release (``clk_smp`` for the write side, ``clk_fec`` for the read side). Words still in the FIFO are
+discarded, ``sym_valid`` falls even if a word was offered and not taken, and no word written before the flush is
+delivered after it. After a ``rst_fec_n`` flush the first words are one abort header for each descriptor, missed
+and late ones included, that had words in the FIFO or was being written, oldest first, with their sequence numbers
+and terminals. Traffic then continues with the next burst.
 
 AHB-Lite
 --------
@@ -132,7 +135,10 @@ The request is launched at the ``clk_ahb`` edge after the one that accepts the t
 acknowledges a register access at the fourth ``clk_smp`` edge after the launch, a table write at the fifth and a
 table read at the eighth, and the response follows at the third ``clk_ahb`` edge after the acknowledge. A transfer
 directly after another bridged transfer is launched two ``clk_ahb`` edges later, once the previous acknowledge has
-been seen to fall. With ``clk_ahb`` at 20 ns and ``clk_smp`` at 12.5 ns (base grade) or 11.904 ns (84 MHz grade),
+been seen to fall. A transfer accepted one cycle or more after the previous one completed is launched at the
+``clk_ahb`` edge after its acceptance or at the edge at which a transfer directly after the previous one would be
+launched, whichever is later, so one accepted one cycle after the completion has one wait state more than an
+isolated access. With ``clk_ahb`` at 20 ns and ``clk_smp`` at 12.5 ns (base grade) or 11.904 ns (84 MHz grade),
 the wait states are:
 
 .. list-table::
@@ -159,9 +165,9 @@ the wait states are:
      - 10
      - 10
 
-Each synchronizer may add one cycle of its clock. A table access adds one ``clk_smp`` cycle for each cycle in which
-port 1 reads the same entry, and waits while a drift write-back is pending. There is no time-out: a table port held
-continuously would stall the bus.
+The table holds with each synchronizer at its two stages, and each synchronizer may add one cycle of its clock to it.
+A table access adds one ``clk_smp`` cycle for each cycle in which port 1 reads the same entry, and waits while a drift
+write-back is pending. There is no time-out: a table port held continuously would stall the bus.
 
 A transfer with ``ahb_hsize`` other than word, an address from 0xC00 to 0xFFF, or an access while ``clk_smp`` is in
 reset gets a two-cycle ERROR response at once (first cycle ``ahb_hreadyout`` 0 and ``ahb_hresp`` 1, second cycle
@@ -179,8 +185,9 @@ undefined from power-up until the first window ends, ``rst_smp_n`` and CLEAR_COU
 to 0x040 completes with OKAY and changes nothing.
 
 With no descriptor queued or running, SPS below 0x055556 (m = 1) and ``smp_valid`` high in every cycle, PEAK changes
-at the ``(S + H_raw/4 + 75)``-th ``clk_smp`` edge after the edge that takes a descriptor with start field S, where
-``H_raw`` is the half-width of section Correlator of the specification in raw samples.
+at the ``(S + H_raw/4 + floor((126 + D)/4) + 10)``-th ``clk_smp`` edge after the edge that takes a descriptor with
+start field S, 10 edges after the window's last sample cycle. ``H_raw`` is the half-width in raw samples and D the
+spacing of the halves in filter samples, both as in section Correlator of the specification.
 
 A read of PEAK is a register read with the wait states of section AHB-Lite. The register side loads the word that
 the read returns at the ``clk_smp`` edge at which it acknowledges the read, the fourth after the launch. That edge
@@ -237,13 +244,14 @@ Shared resources
 Resets
 ------
 
-Each reset is active low and asserted asynchronously. ``rst_smp_n`` and ``rst_fec_n`` may be released at any time
-and reach their domains through a two-stage synchronizer. ``rst_ahb_n`` is the bus's HRESETn. As AHB-Lite requires,
-it is released synchronously, after a rising edge of ``clk_ahb`` and no later than the input delay of the bus inputs
-(11.0 ns), at the same edge as the bus master's reset. It releases ``ahb_hreadyout``, ``ahb_hresp``, the pending
-transfer and the synchronizers that feed them directly, so that a transfer presented in the first cycle after the
-release is taken, and the rest of the bus side two edges later. ``rst_ahb_n`` must be held low for at least two
-``clk_ahb`` cycles.
+Each reset is active low and asserted asynchronously. ``rst_smp_n`` and ``rst_fec_n`` may be released at any time and
+reach their domains through a two-stage synchronizer. ``rst_ahb_n`` is the bus's HRESETn. As AHB-Lite requires, it is
+released synchronously, after a rising edge of ``clk_ahb`` and no later than the input delay of the bus inputs (11.0
+ns), at the same edge as the bus master's reset. It releases ``ahb_hreadyout``, ``ahb_hresp``, the pending transfer
+and the synchronizers that feed them directly, so that a transfer presented in the first cycle after the release is
+taken, and the rest of the bus side two edges later. If ``rst_smp_n`` is low at the release, a transfer accepted in
+the first three ``clk_ahb`` cycles after it waits and then gets the ERROR response, instead of ERROR at once.
+``rst_ahb_n`` must be held low for at least two ``clk_ahb`` cycles.
 
 .. list-table::
    :header-rows: 1

@@ -129,9 +129,9 @@ Descriptor
 The minimum lead is ``S >= 160 + H_raw/4``. A descriptor whose filter cannot be warmed up before its window
 opens, because it came too late or because the previous search still holds the filter, is reported by a miss header
 with the late flag. Consecutive preambles must therefore be at least ``m*(4L - 1 + D) + 2*H_raw + 16`` raw samples
-apart (with the symbols below), which a burst of 80 symbols or more at the widest window always meets when the
-bursts do not overlap on air. After six or more late descriptors in a row, a descriptor at exactly the minimum spacing can
-itself turn late, because each late answer takes a few cycles of the correlator.
+apart (with the symbols below), which a burst of 131 symbols or more (N of 51 or more) at the widest window always
+meets when the bursts do not overlap on air. After six or more late descriptors in a row, a descriptor at exactly the
+minimum spacing can itself turn late, because each late answer takes a few cycles of the correlator.
 
 Every accepted descriptor gets a 4-bit sequence number, counted from 0 after a ``clk_smp`` reset.
 
@@ -164,10 +164,12 @@ Filter. ``y[n] = sum over j of h[j] * x_d[n - 127 + j]`` for I and Q, full preci
 Combined peak. ``z[n] = yI_s[n]^2 + yQ_s[n]^2 + yI_s[n-D]^2 + yQ_s[n-D]^2`` (17 bits, unsigned).
 
 Window. With ``n_nom = (4*k_nom)/m + 127 + D`` (modulo 2^16, like the filter index) and ``H = H_raw/m``, the window is ``n_nom - H <= n < n_nom + H``.
-The half-width ``H_raw = 8 << WIN`` raw samples, WIN from 0 to 4 (8 to 128). The filter and delay line are enabled
-from filter sample ``n_nom - H - 127 - D - 4`` or earlier, so every z in the window comes from samples of the
-current search. ``sum`` adds every z in the window, and ``mean = sum >> log2(2H)``. ``z_max`` is the largest z in
-the window and n* the earliest n that reaches it.
+The half-width ``H_raw = 8 << WIN`` raw samples, WIN from 0 to 4 (8 to 128). WIN must give ``2*H_raw`` of at least
+``6*SPS`` raw samples. In a narrower window the mean holds the peak's main lobe, and clean bursts miss at
+THRESHOLD 3.0 (2 in 200 at SPS 16.8 with WIN 2, the reset value, and 29 in 200 at SPS 10.67 with WIN 1). The filter
+and delay line are enabled from filter sample ``n_nom - H - 127 - D - 4`` or earlier, so every z in the window comes
+from samples of the current search. ``sum`` adds every z in the window, and ``mean = sum >> log2(2H)``. ``z_max`` is
+the largest z in the window and n* the earliest n that reaches it.
 
 Decision. The burst is found when ``16*z_max > THRESHOLD*mean`` (THRESHOLD in Q4.4). Otherwise the header
 carries the miss flag and no symbols follow.
@@ -219,10 +221,11 @@ detector forms ``Im(z * conj(a))``, and a PI filter drives the phase NCO. The lo
 ``f0 = stored + wrap(coarse - stored)``, wrap bringing the difference into [-1/64, 1/64), so the stored offset
 unwraps the coarse estimate instead of adding to it.
 
-Seeds. The drift word of the terminal is read when the tracker starts the burst. A write-back that has not yet
-reached the table is forwarded to that read. At the end of a burst whose unique word passed and which was not cut,
-the loop integrators are written back for its terminal. A burst that was missed, cut or failed its unique word
-writes nothing, so a false alarm or a cut burst cannot corrupt a terminal's stored offset.
+Seeds. The drift word of the terminal is read when the tracker starts the burst. A write-back that has not yet reached
+the table is forwarded to that read. At the end of a burst whose unique word passed and which was not cut, the loop
+integrators as they stand after its last loop update are written back for its terminal. Their accuracy is not
+specified. A burst that was missed, cut or failed its unique word writes nothing, so a false alarm or a cut burst
+cannot corrupt a terminal's stored offset.
 
 .. list-table:: drift word
    :header-rows: 1
@@ -234,15 +237,16 @@ writes nothing, so a false alarm or a cut burst cannot corrupt a terminal's stor
    * - 15:0
      - timing drift, signed, 2^-20 samples per symbol
 
-Loop gains. The timing detector output ``e_t`` is in 1/16 of a sample unit per sample, with a = +-1 +-j. Each
-error moves the next step once by ``e_t * 4^oct * 2^-(kp+9)`` samples and the drift by
-``e_t * 4^oct * 2^-(ki+15)`` samples per symbol, where oct is 0 below 8 samples per symbol, 1 from 8 up to 16, and 2
-from 16 up, to offset the detector gain that falls with sps squared. The carrier detector output ``e_c`` is in 1/16 of a
-sample unit. Each error moves the phase by ``e_c * 2^-(kp+13)`` cycles and the frequency by ``e_c * 2^-(ki+14)``
-cycles per symbol. At amplitude 48 and the reset values, the carrier loop has Kp = 0.074 and Ki = 0.0023, and the
-timing loop corrects about 0.04 of the timing error per symbol. These pull in a frequency error of 1/128 cycle per
-symbol, 1.5 samples of timing error and any starting phase within the preamble. The carrier phase starts from the
-first two preamble symbols, to the nearest eighth of a cycle.
+Loop gains. The timing detector output ``e_t`` is in 1/16 of a sample unit per sample, with a = +-1 +-j. Each error
+moves the next step once by ``e_t * 4^oct * 2^-(kp+9)`` samples and the drift by ``e_t * 4^oct * 2^-(ki+15)`` samples
+per symbol, where oct is 0 below 8 samples per symbol, 1 from 8 up to 16, and 2 from 16 up, to offset the detector
+gain that falls with sps squared. The carrier detector output ``e_c`` is in 1/16 of a sample unit. Each error moves
+the phase by ``e_c * 2^-(kp+13)`` cycles and the frequency by ``e_c * 2^-(ki+14)`` cycles per symbol. At amplitude 48
+and the reset values, the carrier loop has Kp = 0.074 and Ki = 0.0023, and the timing loop corrects about 0.04 of the
+timing error per symbol. These pull in a frequency error of 1/128 cycle per symbol, a start timing error of 1.5
+samples at m = 1 and of m/2 + 0.75 samples at m = 2 and 4, and any starting phase within the preamble. At m = 4,
+bursts with start errors up to 3 samples decode. The carrier phase starts from the first two preamble symbols, to the
+nearest eighth of a cycle.
 
 Output scaling. Soft symbols are 16 times the sample scale (about 768 at amplitude 48), saturated to 12 bits.
 
@@ -255,9 +259,10 @@ Formatter and output words
 --------------------------
 
 Every accepted descriptor produces a header, followed by its unique-word and data symbols when the burst is found.
-The formatter counts unique-word symbols whose quadrant differs from the expected one, and sets the unique-word
-error flag above ``UWCHECK``. It reserves the header's FIFO entry, writes the 16 unique-word symbols behind it,
-fills in the header when the check is done, and only then makes the header visible to the read side.
+The formatter counts unique-word symbols whose quadrant differs from the expected one, a component of 0 counting as
+positive, and sets the unique-word error flag above ``UWCHECK``. It reserves the header's FIFO entry, writes the 16
+unique-word symbols behind it, fills in the header when the check is done, and only then makes the header visible to
+the read side.
 
 .. list-table:: header word
    :header-rows: 1
@@ -282,8 +287,9 @@ fills in the header when the check is done, and only then makes the header visib
      - coarse angle, bits 15:8 of the CORDIC angle
 
 A threshold miss carries the timing and angle of the window's maximum; a late header carries zeros there. An
-abort header has bits 30, 28 and 15:0 at zero. HEADERS counts every header word written and ABORTS the abort
-headers among them, except that an abort header written into a burst's reserved entry counts only in ABORTS.
+abort header has bits 30, 28 and 15:0 at zero. HEADERS counts every header word once, when it is written (a found
+burst's header when it is filled in), and ABORTS the abort headers among them, including one written into a burst's
+reserved entry.
 
 .. list-table:: symbol word
    :header-rows: 1
@@ -297,7 +303,8 @@ headers among them, except that an abort header written into a burst's reserved 
    * - 29
      - unique-word symbol
    * - 28
-     - slip: the lane offset wrapped at this strobe
+     - slip: the lane offset wrapped at this strobe, from 3 to 0 while the position moves forward from strobe to
+       strobe (SPS mod 4 below 2) and from 0 to 3 while it moves back (SPS mod 4 of 2 or more)
    * - 27:24
      - mu, four upper bits
    * - 23:12
@@ -307,12 +314,12 @@ headers among them, except that an abort header written into a burst's reserved 
 
 Cut bursts and flushes. The header of a burst carries its sequence number, and the last header that the decoder
 receives with a sequence number gives that burst's outcome. A burst cut by the replay lag ends with an abort header
-with its sequence number, as the next word. The formatter lists every burst from the time its header is reserved
-until the synchronized read pointer has passed its last word, eight at most, and starts no new burst while eight are
-listed. After a FIFO flush it writes an abort header for every listed burst, oldest first, before anything else. A burst stays
-listed until its abort header has been delivered, so a second flush repeats the abort headers. An abort header
-carries the sequence number and terminal, with bits 28 and 15:0 zero. A burst cut before its header is published
-has the abort header in the reserved entry and loses its unique-word symbols.
+with its sequence number, as the next word. The formatter lists every burst, a miss included, from the time its header
+is reserved or written until the synchronized read pointer has passed its last word, eight at most, and starts no new
+burst while eight are listed. After a FIFO flush it writes an abort header for every listed burst, oldest first,
+before anything else. A burst stays listed until its abort header has been delivered, so a second flush repeats the
+abort headers. An abort header carries the sequence number and terminal, with bits 28 and 15:0 zero. A burst cut
+before its header is published has the abort header in the reserved entry and loses its unique-word symbols.
 
 Output FIFO
 -----------
@@ -501,8 +508,8 @@ response.
      - kept
      - entry t at 0x800 + 4t, the drift word
 
-SPS, SEARCH and the unique words may change only while no descriptor is queued or running. Other register addresses
-below 0x400 read as zero and ignore writes.
+SPS, SEARCH and the unique words may change only while no descriptor is queued or running. Bits outside a
+register's fields, and other register addresses below 0x400, read as zero and ignore writes.
 
 Event counters. HEADERS, MISSES and ABORTS count on ``clk_smp`` and return to 0 only by ``rst_smp_n`` or by a
 clear. A write to CTRL with bit 1 (CLEAR_COUNTS) set clears all three at the ``clk_smp`` edge at which the register
@@ -756,11 +763,14 @@ Sizes and margins
 Replay depth. The tracker can start a burst only after its search window has closed, which is
 ``m*(4L - 1 + D) + 2*H_raw`` raw samples after the earliest possible preamble start, plus about 30 cycles of filter,
 peak and CORDIC pipeline. The largest case is SPS 16.8 (m = 4, s = 4.2, D = 134) with the widest window: 1,044 +
-256 raw samples, or 325 cycles, and about 355 cycles with the pipeline. The lag limit of 500 cycles in the 512-cycle
-buffer leaves 145 cycles (1.8 us) for a stalled decoder at that rate, and more at the higher symbol rates, where the
-lag at start is 170 cycles or less.
+256 raw samples, or 325 cycles, and about 355 cycles with the pipeline. At the widest window, with the preamble at
+the window's start, the lag at start is at most about 171 cycles at m = 1, 245 at m = 2 and 356 at m = 4. The lag
+limit of 500 cycles in the 512-cycle buffer then leaves a stalled decoder about 329, 255 and 144 cycles (4.1, 3.2
+and 1.8 us).
 
-Output FIFO. At 76.2 Mbaud the 512 words hold 6.7 us of symbols, on top of the replay margin above.
+Output FIFO. The tracker starts replay cycles only while the formatter has room (``symbol_room``), so with the
+decoder stalled the FIFO holds about 490 words when the tracker stops, 6.4 us of symbols at 76.2 Mbaud, on top of
+the replay margin above.
 
 Matched filter. 4L = 128 taps over 131 samples of history per lane. The delay line holds D = 171 filter samples at
 most, the value at s = 5.33.
@@ -847,9 +857,9 @@ SRAM reads. A read on ``clk_smp`` has half a period for the macro's output path,
 6.25 ns in the base grade. The FIFO's reads on ``clk_fec`` keep 5.95 ns in both grades.
 
 Throughput and margins. At 4.2 samples per symbol the tracker delivers at most 336 / 4.2 = 80.0 Mbaud.
-``clk_fec`` moves one word a cycle at 84 MHz, 5% above that rate. The lag limit leaves 145 cycles for a stalled
-decoder at SPS 16.8, which is 1.7 us at 11.904 ns (1.8 us in the base grade). At 80.0 Mbaud the FIFO's 512 words
-hold 6.4 us of symbols (6.7 us at 76.2 Mbaud).
+``clk_fec`` moves one word a cycle at 84 MHz, 5% above that rate. The lag limit leaves about 144 cycles for a
+stalled decoder at SPS 16.8, which is 1.7 us at 11.904 ns (1.8 us in the base grade). With the decoder stalled the
+FIFO holds about 490 words when the tracker stops, 6.1 us of symbols at 80.0 Mbaud (6.4 us at 76.2 Mbaud).
 
 Figures at the bus that follow from ``clk_smp`` cycles are given for both grades in the Alyssum-SYNC interface,
 sections AHB-Lite and Resets:
