@@ -16,7 +16,7 @@ final_timing: $(FINAL_DIR)/slack.rpt
 
 # clock tree, repair after it, global route, antenna repair, detailed route, last repairs on the routed design, fill
 $(FLOW_DIR)/cts/cts.inputs: $(FLOW_DIR)/detail_place/detail_place.odb flow/cts.tcl flow/clock_nets.tcl $(BACKEND_COMMON)
-$(FLOW_DIR)/cts_repair/cts_repair.inputs: $(FLOW_DIR)/cts/cts.odb flow/cts_repair.tcl flow/scan_clock.tcl flow/hold.tcl \
+$(FLOW_DIR)/cts_repair/cts_repair.inputs: $(FLOW_DIR)/cts/cts.odb flow/cts_repair.tcl $(SCAN_CLOCK_SCRIPT) flow/hold.tcl \
     flow/scan_enable.tcl flow/slack.tcl flow/clock_nets.tcl $(BACKEND_COMMON)
 $(FLOW_DIR)/global_route/global_route.inputs: $(FLOW_DIR)/cts_repair/cts_repair.odb flow/global_route.tcl flow/antenna_model.tcl \
     flow/hold.tcl flow/scan_enable.tcl flow/slack.tcl $(BACKEND_COMMON)
@@ -65,13 +65,39 @@ $(FINAL_DIR)/slack.rpt: $(FINAL_SLACK_ROWS)
 	mv $@.part $@
 	cat $@
 
-# insertion delay, skew and hold-buffer area at each corner; exits 1 where a target is missed
-$(FINAL_DIR)/clocks.rpt: $(FINAL_DIR)/$(DESIGN_TOP).def flow/clock_report.tcl flow/clock_nets.tcl flow/backend.mk
-	status=0; for corner in $(CORNERS); do \
-	    CORNER=$$corner DATABASE=$(FINAL_DIR)/$(DESIGN_TOP).odb SPEF_DIR=$(FINAL_DIR) REPORT=$(FINAL_DIR)/clocks_$$corner.rpt \
-	    $(BACKEND_ROUTER) -log $(FINAL_DIR)/clocks_$$corner.log flow/clock_report.tcl > /dev/null || status=1; \
-	    test -s $(FINAL_DIR)/clocks_$$corner.rpt || { tail -5 $(FINAL_DIR)/clocks_$$corner.log; exit 1; }; \
-	done; cat $(foreach corner,$(CORNERS),$(FINAL_DIR)/clocks_$(corner).rpt) > $@; cat $@; exit $$status
+# insertion delay, skew and hold-buffer area at each corner in the functional mode, and the skew of scan_clk over
+# the sinks of all three trees in shift mode; exits 1 where a target is missed
+CLOCK_SCENES := $(foreach mode,func shift,$(addprefix $(mode)_,$(CORNERS)))
+$(FINAL_DIR)/clocks.rpt: $(FINAL_DIR)/$(DESIGN_TOP).def flow/clock_report.tcl flow/clock_nets.tcl flow/backend.mk \
+    constraints/func.sdc constraints/shift.sdc
+	status=0; for scene in $(CLOCK_SCENES); do \
+	    MODE=$${scene%%_*} CORNER=$${scene#*_} DATABASE=$(FINAL_DIR)/$(DESIGN_TOP).odb SPEF_DIR=$(FINAL_DIR) \
+	    REPORT=$(FINAL_DIR)/clocks_$$scene.rpt \
+	    $(BACKEND_ROUTER) -log $(FINAL_DIR)/clocks_$$scene.log flow/clock_report.tcl > /dev/null || status=1; \
+	    test -s $(FINAL_DIR)/clocks_$$scene.rpt || { tail -5 $(FINAL_DIR)/clocks_$$scene.log; exit 1; }; \
+	done; cat $(foreach scene,$(CLOCK_SCENES),$(FINAL_DIR)/clocks_$(scene).rpt) > $@; cat $@; exit $$status
+
+# the bad input: a copy of the routed database in which one flip-flop of the clk_fec tree takes its clock through
+# six delay cells, about 1.8 ns later at ff and 4.6 ns at ss; the scan_clk skew must fail at every corner
+CLOCKS_BAD_DIR := $(FLOW_DIR)/clocks_bad
+.PHONY: clocks-bad
+clocks-bad: $(FINAL_DIR)/$(DESIGN_TOP).def tests/clocks/late_sink.tcl flow/clock_report.tcl
+	@rm -rf $(CLOCKS_BAD_DIR)
+	@mkdir -p $(CLOCKS_BAD_DIR)
+	@SOURCE_DB=$(FINAL_DIR)/$(DESIGN_TOP).odb BAD_DB=$(CLOCKS_BAD_DIR)/late_sink.odb \
+	    $(BACKEND_ROUTER) -log $(CLOCKS_BAD_DIR)/late_sink.log tests/clocks/late_sink.tcl > /dev/null \
+	    || { tail -5 $(CLOCKS_BAD_DIR)/late_sink.log; exit 1; }
+	@grep '^late sink: ' $(CLOCKS_BAD_DIR)/late_sink.log
+	@for corner in $(CORNERS); do \
+	    if MODE=shift CORNER=$$corner DATABASE=$(CLOCKS_BAD_DIR)/late_sink.odb SPEF_DIR=$(FINAL_DIR) \
+	        REPORT=$(CLOCKS_BAD_DIR)/clocks_shift_$$corner.rpt \
+	        $(BACKEND_ROUTER) -log $(CLOCKS_BAD_DIR)/clocks_shift_$$corner.log flow/clock_report.tcl > /dev/null; then \
+	        echo "clocks-bad: the report passed the late sink at $$corner"; exit 1; \
+	    fi; \
+	    grep -E '^\S+ +scan_clk .* FAIL' $(CLOCKS_BAD_DIR)/clocks_shift_$$corner.rpt \
+	        || { echo "clocks-bad: no failed scan_clk row at $$corner"; tail -5 $(CLOCKS_BAD_DIR)/clocks_shift_$$corner.log; exit 1; }; \
+	done
+	@echo "clocks-bad: failed at every corner on the late sink, as it must"
 
 # layout stream: the routed DEF with the kit's cell layouts and the SRAM layouts
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds

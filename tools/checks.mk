@@ -45,7 +45,7 @@ reset-x-bad:
 	@! ( $(call reset_x,$(CHECK_DIR)/reset_bad/sim.log,$(addprefix $(BAD_RTL_DIR)/,$(notdir $(CHECK_RTL)))) )
 	@$(call expect_failure,reset-x,$(CHECK_DIR)/reset_bad/sim.log)
 
-# register stages of the timing loop in the synthesized netlist, at most 8
+# register stages on the longest path of the timing loop in the synthesized netlist, at most 8
 define loop_latency
 mkdir -p $(dir $(1)); \
     python3 flow/loop_latency.py $(2) $(SLOW_LIB) $(MACRO_LIBS) --limit 8 > $(1) 2>&1; \
@@ -55,10 +55,10 @@ endef
 loop-latency: $(SYNTH_DIR)/$(DESIGN_TOP).v $(MACRO_LIBS)
 	@$(call loop_latency,$(CHECK_DIR)/loop/loop.log,$(SYNTH_DIR)/$(DESIGN_TOP).v)
 
-# the bad input: two more flops in front of every lane-offset register
+# the bad input: one more flop in front of every step_base register, on the integral path only
 loop-latency-bad: $(SYNTH_DIR)/$(DESIGN_TOP).v $(MACRO_LIBS)
 	@mkdir -p $(CHECK_DIR)/loop_bad
-	@python3 tests/loop/extra_stage.py $(SYNTH_DIR)/$(DESIGN_TOP).v $(CHECK_DIR)/loop_bad/$(DESIGN_TOP).v 2
+	@python3 tests/loop/extra_stage.py $(SYNTH_DIR)/$(DESIGN_TOP).v $(CHECK_DIR)/loop_bad/$(DESIGN_TOP).v
 	@! ( $(call loop_latency,$(CHECK_DIR)/loop_bad/loop.log,$(CHECK_DIR)/loop_bad/$(DESIGN_TOP).v) )
 	@$(call expect_failure,loop-latency,$(CHECK_DIR)/loop_bad/loop.log)
 
