@@ -17,7 +17,10 @@ export LOCAL_SKEW_LIMIT := 0.1
 export CLOCK_EARLY_LIMIT := 0.10
 export CLOCK_BALANCE_CELL := sky130_fd_sc_hd__clkbuf_4
 
-# scan_clk to the three muxes; the delay cell adds about 0.3 ns at the slow corner
+# scan_clk to the three muxes; the delay cell adds about 0.3 ns at the slow corner. Releases 1.2 and 1.5 balance
+# the trees' mean arrivals (flow/scan_clock.tcl), release 1.8 the middle of each tree's window of sink arrivals
+# (flow/scan_clock_sinks.tcl)
+export SCAN_CLOCK_SCRIPT ?= flow/scan_clock.tcl
 export SCAN_CLOCK_BALANCE := 0.15
 export SCAN_CLOCK_DELAY_CELL := sky130_fd_sc_hd__clkdlybuf4s25_2
 

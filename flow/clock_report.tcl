@@ -10,7 +10,8 @@ foreach lib $::env(MACRO_LIBS) {
 }
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_DIR)/$rc.spef
 source flow/clock_nets.tcl
@@ -21,16 +22,9 @@ set output [open $::env(REPORT) w]
 
 # insertion delay and skew: the arrival at each sequential sink is taken midway between its early and late
 # arrival, derates included; the insertion delay is their mean and the skew their spread
-set limits {clk_smp {3.5 0.6} clk_fec {3.5 0.8} clk_ahb {4.0 0.8}}
-set failed 0
-set domain_of [dict create]
-puts $output [format "%-13s %-8s %6s %9s %9s %9s %9s %s" corner clock sinks insertion earliest latest skew result]
-foreach domain {smp fec ahb} {
-    set clock clk_$domain
-    set mux [$block findInst u_clk_${domain}_mux.u_mux]
+proc sink_arrivals {mux clock} {
     set arrivals {}
     foreach iterm [clock_sinks [[$mux findITerm X] getNet]] {
-        dict set domain_of [[$iterm getInst] getName] $clock
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set late [get_property $pin arrival_max_rise]
         set early [get_property $pin arrival_min_rise]
@@ -39,10 +33,52 @@ foreach domain {smp fec ahb} {
         }
         lappend arrivals [expr {($early + $late) / 2}]
     }
+    return $arrivals
+}
+
+proc spread {arrivals} {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set earliest [tcl::mathfunc::min {*}$arrivals]
     set latest [tcl::mathfunc::max {*}$arrivals]
-    set skew [expr {$latest - $earliest}]
+    list $mean $earliest $latest [expr {$latest - $earliest}]
+}
+
+set failed 0
+puts $output [format "%-13s %-8s %6s %9s %9s %9s %9s %s" corner clock sinks insertion earliest latest skew result]
+
+# scan shift: scan_clk runs all three trees, so its skew is the spread over every sink of the three together
+if {$mode eq "shift"} {
+    set skew_limit 0.8
+    set all {}
+    foreach domain {smp fec ahb} {
+        set arrivals [sink_arrivals [$block findInst u_clk_${domain}_mux.u_mux] scan_clk]
+        lassign [spread $arrivals] mean earliest latest skew
+        puts $output [format "%-13s %-8s %6d %9.3f %9.3f %9.3f %9.3f %s" $corner scan_clk [llength $arrivals] $mean \
+            $earliest $latest $skew "clk_$domain tree"]
+        set all [concat $all $arrivals]
+    }
+    lassign [spread $all] mean earliest latest skew
+    set result pass
+    if {$skew > $skew_limit} {
+        set result "FAIL (limit $skew_limit ns)"
+        set failed 1
+    }
+    puts $output [format "%-13s %-8s %6d %9.3f %9.3f %9.3f %9.3f %s" $corner scan_clk [llength $all] $mean \
+        $earliest $latest $skew $result]
+    close $output
+    exit $failed
+}
+
+set limits {clk_smp {3.5 0.6} clk_fec {3.5 0.8} clk_ahb {4.0 0.8}}
+set domain_of [dict create]
+foreach domain {smp fec ahb} {
+    set clock clk_$domain
+    set mux [$block findInst u_clk_${domain}_mux.u_mux]
+    foreach iterm [clock_sinks [[$mux findITerm X] getNet]] {
+        dict set domain_of [[$iterm getInst] getName] $clock
+    }
+    set arrivals [sink_arrivals $mux $clock]
+    lassign [spread $arrivals] mean earliest latest skew
     lassign [dict get $limits $clock] insertion_limit skew_limit
     set result pass
     if {$mean > $insertion_limit || $skew > $skew_limit} {

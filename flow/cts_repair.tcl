@@ -7,7 +7,7 @@ source flow/clock_nets.tcl
 source flow/hold.tcl
 source flow/scan_enable.tcl
 source flow/slack.tcl
-source flow/scan_clock.tcl
+source $::env(SCAN_CLOCK_SCRIPT)
 
 # a buffer at each port that meets logic; then slew, load and fanout, the scan_mode and scan_en trees included,
 # since the clock muxes moved and the gate copies added loads; then setup in both modes at every corner

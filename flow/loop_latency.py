@@ -7,6 +7,11 @@ from collections import defaultdict
 START = r"^u_tracker\.u_resamp\.(interp|deriv)_[iq]\["
 END = r"^u_tracker\.u_timing\.lane_offset_copy[0-3]\["
 
+# the path runs through the derotator and detector, the loop filter and the NCO. The carrier NCO's phase is left
+# out: through it the resampler output reaches the derotator's sine and cosine again, which is the carrier loop.
+WITHIN = r"^u_tracker\.u_(carrier|timing)\."
+OUTSIDE = r"^u_tracker\.u_carrier\.phase\["
+
 TOKEN = re.compile(r'/\*.*?\*/|(\w+)\s*\(([^)]*)\)\s*\{|(\w+)\s*:\s*([^;{}]*);|(\})', re.S)
 
 
@@ -88,7 +93,11 @@ def read_netlist(path, cells):
     return instances
 
 
-def stage_count(instances, cells, start, end, depth_limit):
+def register_group(name):
+    return re.sub(r"(\[\d+\])?(\$.*)?$", "", name)
+
+
+def longest_path(instances, cells, start, end, within, outside):
     loads = defaultdict(list)
     for name, (master, pins) in instances.items():
         cell = cells[master]
@@ -108,34 +117,71 @@ def stage_count(instances, cells, start, end, depth_limit):
     if not starts or not ends:
         sys.exit(f"loop-latency: {len(starts)} start and {len(ends)} end registers found")
 
-    # breadth-first over registers, each level walking the combinational cones of the registers reached last
-    parent = {name: None for name in starts}
-    frontier = starts
-    for depth in range(1, depth_limit + 1):
-        reached = []
+    def in_loop(name):
+        return name in ends or (re.search(within, name) and not re.search(outside, name))
+
+    # register groups of the loop and the data edges between them, walked forward from the resampler output
+    # through the combinational cones; a path stops at a lane-offset register and never re-enters the resampler
+    # output
+    edges = defaultdict(set)
+    bits = defaultdict(int)
+    visited = set(starts)
+    todo = list(starts)
+    while todo:
+        origin = todo.pop()
+        bits[register_group(origin)] += 1
+        if origin in ends:
+            continue
         seen = set()
-        stack = [(net, origin) for origin in frontier for net in outputs(origin)]
+        stack = list(outputs(origin))
         while stack:
-            net, origin = stack.pop()
+            net = stack.pop()
             for name, pin in loads.get(net, []):
                 master = instances[name][0]
                 if name in sequential:
-                    if pin in cells[master]["data"] and name not in parent:
-                        parent[name] = origin
-                        reached.append(name)
+                    if pin not in cells[master]["data"] or name in starts or not in_loop(name):
+                        continue
+                    edges[register_group(origin)].add(register_group(name))
+                    if name not in visited:
+                        visited.add(name)
+                        todo.append(name)
                 elif name not in seen:
                     seen.add(name)
-                    stack.extend((output, origin) for output in outputs(name))
-        hits = [name for name in reached if name in ends]
-        if hits:
-            path = [sorted(hits)[0]]
-            while parent[path[-1]] is not None:
-                path.append(parent[path[-1]])
-            return depth, list(reversed(path)), len(starts), len(ends)
-        if not reached:
-            break
-        frontier = reached
-    return None, [], len(starts), len(ends)
+                    stack.extend(outputs(name))
+
+    first = sorted({register_group(name) for name in starts})
+    last = {register_group(name) for name in ends}
+
+    # longest path over register groups, each group at most once, so that the integrators, the NCO position and
+    # the step held between strobes count one stage however often they feed themselves
+    best = {"length": None, "paths": []}
+    steps = 0
+
+    def walk(path, on_path):
+        nonlocal steps
+        steps += 1
+        if steps > 10_000_000:
+            sys.exit("loop-latency: FAIL, the search over register paths did not end")
+        group = path[-1]
+        if group in last:
+            length = len(path) - 1
+            if best["length"] is None or length > best["length"]:
+                best["length"] = length
+                best["paths"] = [list(path)]
+            elif length == best["length"]:
+                best["paths"].append(list(path))
+            return
+        for following in sorted(edges.get(group, ())):
+            if following not in on_path:
+                on_path.add(following)
+                path.append(following)
+                walk(path, on_path)
+                path.pop()
+                on_path.remove(following)
+
+    for group in first:
+        walk([group], {group})
+    return best["length"], best["paths"], bits, len(starts), len(ends)
 
 
 def main():
@@ -145,20 +191,30 @@ def main():
     parser.add_argument("--limit", type=int, default=8)
     parser.add_argument("--start", default=START)
     parser.add_argument("--end", default=END)
+    parser.add_argument("--within", default=WITHIN)
+    parser.add_argument("--outside", default=OUTSIDE)
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
     instances = read_netlist(arguments.netlist, cells)
-    depth, path, starts, ends = stage_count(instances, cells, arguments.start, arguments.end, 64)
+    depth, paths, bits, starts, ends = longest_path(instances, cells, arguments.start, arguments.end,
+                                                    arguments.within, arguments.outside)
     print(f"loop-latency: {len(instances)} cells, {starts} resampler output registers, {ends} lane-offset registers")
     if depth is None:
         print("loop-latency: FAIL, the lane-offset registers are not reached from the resampler output")
         return 1
-    for stage, name in enumerate(path):
-        print(f"  {stage}  {name}")
+
+    print(f"longest register path, one of {len(paths)} with {depth} stages:")
+    for stage, group in enumerate(paths[0]):
+        print(f"  {stage}  {group} ({bits[group]} flops)")
+    print("registers on the longest paths by stage:")
+    for stage in range(depth + 1):
+        groups = sorted({path[stage].rsplit(".", 1)[-1] for path in paths})
+        print(f"  {stage}  {' '.join(groups)}")
+
     verdict = "PASS" if depth <= arguments.limit else "FAIL"
-    print(f"loop-latency: {verdict}, {depth} register stages from resampler output to lane offset "
-          f"(limit {arguments.limit})")
+    print(f"loop-latency: {verdict}, {depth} register stages on the longest path from resampler output to lane "
+          f"offset (limit {arguments.limit})")
     return 0 if verdict == "PASS" else 1
 
 

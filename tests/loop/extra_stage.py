@@ -2,33 +2,38 @@
 import re
 import sys
 
-source, target, stages = sys.argv[1], sys.argv[2], int(sys.argv[3])
+source, target = sys.argv[1], sys.argv[2]
 with open(source) as handle:
     text = handle.read()
 
-# a row of extra flops in front of every lane-offset register, on the same clock
-INSTANCE = re.compile(r"(\\u_tracker\.u_timing\.lane_offset_copy\d\[\d\]\S*\s*\(\s*\.CLK\(([^)]*)\),\s*\.D\()([^)]*)\)")
+# one more flop in front of every step_base register, on its clock, so that only the integral path grows
+INSTANCE = re.compile(r"(\\u_tracker\.u_timing\.step_base\[(\d+)\]\S*\s*\()(.*?)(\);)", re.S)
+PIN = r"\.{}\(\s*(\\\S+\s|[^()\s]+)\s*\)"
 added = []
 
 
 def delay(match):
-    data = match.group(3)
-    for stage in range(stages):
-        name = f"extra_stage_{len(added)}"
-        added.append(f"  wire {name}_q;\n"
-                     f"  sky130_fd_sc_hd__dfxtp_1 {name} (\n"
-                     f"    .CLK({match.group(2)}),\n"
-                     f"    .D({data}),\n"
-                     f"    .Q({name}_q)\n"
-                     f"  );\n")
-        data = f"{name}_q"
-    return f"{match.group(1)}{data})"
+    body = match.group(3)
+    clock = re.search(PIN.format("CLK"), body)
+    data = re.search(PIN.format("D"), body)
+    if not clock or not data:
+        sys.exit(f"extra_stage: no clock or data pin on step_base[{match.group(2)}]")
+    name = f"\\u_tracker.u_timing.extra_stage[{match.group(2)}] "
+    net = f"\\u_tracker.u_timing.extra_stage_q[{match.group(2)}] "
+    added.append(f"  wire {net};\n"
+                 f"  sky130_fd_sc_hd__dfxtp_1 {name} (\n"
+                 f"    .CLK({clock.group(1)}),\n"
+                 f"    .D({data.group(1)}),\n"
+                 f"    .Q({net})\n"
+                 f"  );\n")
+    body = body[:data.start()] + f".D({net})" + body[data.end():]
+    return match.group(1) + body + match.group(4)
 
 
 text, registers = INSTANCE.subn(delay, text)
 if not registers:
-    sys.exit("extra_stage: no lane-offset register found")
+    sys.exit("extra_stage: no step_base register found")
 text = text.replace("endmodule", "".join(added) + "endmodule", 1)
 with open(target, "w") as handle:
     handle.write(text)
-print(f"extra_stage: {registers} lane-offset registers delayed by {stages} flops")
+print(f"extra_stage: {registers} step_base registers delayed by one flop")
