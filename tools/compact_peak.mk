@@ -4,16 +4,22 @@ COMPACT_PEAK_STAMP := $(shell printf '%s' '$(COMPACT_PEAK_SETTINGS) $(TRIAL_SETT
 
 ifeq ($(COMPACT_PEAK_VIEWS),)
 
-# the sources: release 1.6's patched copy, then the respin's own patches
+# the sources: release 1.6's patched copy, then the mends, and the cases generated again by the patched model
 $(COMPACT_PEAK_SOURCE_DIR)/source.inputs: $(PEAK_SOURCE_DIR)/source.inputs $(COMPACT_PEAK_PATCHES) flow/compact_peak.mk
-$(COMPACT_PEAK_SOURCE_DIR)/source.inputs: private STAMP_WORDS = $(COMPACT_PEAK_PATCHES)
+$(COMPACT_PEAK_SOURCE_DIR)/source.inputs: private STAMP_WORDS = $(COMPACT_PEAK_PATCHES) $(COMPACT_PEAK_CASES)
 
 $(COMPACT_PEAK_SOURCE_DIR)/patched: $(COMPACT_PEAK_SOURCE_DIR)/source.inputs $(PEAK_SOURCE_DIR)/patched
 	rm -rf $(COMPACT_PEAK_SOURCE_DIR)/rtl $(COMPACT_PEAK_SOURCE_DIR)/tb $(COMPACT_PEAK_SOURCE_DIR)/model \
 	    $(COMPACT_PEAK_SOURCE_DIR)/tests
 	cp -r $(addprefix $(PEAK_SOURCE_DIR)/,rtl tb model tests) $(COMPACT_PEAK_SOURCE_DIR)/
 	for patch in $(COMPACT_PEAK_PATCHES); do patch -s -p1 -d $(COMPACT_PEAK_SOURCE_DIR) < $$patch || exit 1; done
+	cd $(COMPACT_PEAK_SOURCE_DIR) && python3 model/gen_cases.py $(COMPACT_PEAK_CASES)
 	touch $@
+
+# the slot's routed layout and stream, which the derivative's rules make (in the top-level make only)
+ifeq ($(COMPACT_VIEWS),)
+$(COMPACT_PEAK_SLOT) $(COMPACT_PEAK_SLOT_GDS): compact-final ;
+endif
 
 # the release's rules, run again with the respin's folders and settings; the slot's routed layout is made by the
 # derivative's rules in the top-level make, not again inside
@@ -41,7 +47,8 @@ compact-peak-paths: compact-peak-final
 	@$(COMPACT_PEAK_MAKE) clocks worst-paths
 
 compact-peak-checks: compact-peak-final
-	@$(COMPACT_PEAK_MAKE) clocks flow-checks check reset-x scan-shift-routed loop-latency reset-timing
+	@$(COMPACT_PEAK_MAKE) clocks clocks-bad flow-checks check reset-x scan-shift-routed loop-latency loop-latency-bad \
+	    reset-timing
 	@$(MAKE) --no-print-directory compact-peak-floorplan-bad
 
 # PEAK's crossing at the first placement: the worst read paths from both fields to the read-data register at func ss,
