@@ -1,5 +1,6 @@
-# The compact derivative respun with release 1.6's PEAK register in its RTL (release 1.7): release 1.3's RTL with the
-# PEAK patch, synthesized anew and laid out in new base layers in release 1.5's slot
+# The compact derivative respun with release 1.6's PEAK register in its RTL and the mends of compact_peak/*.patch
+# (release 1.8): release 1.3's RTL with the PEAK patch and the mends, synthesized anew and laid out in new base layers
+# in release 1.5's slot
 include = ["signoff/alyssum_sync_compact.limits.toml", "signoff/alyssum_sync.design.toml"]
 design = "compact_peak/design.json"
 # The wrap run saturates MISSES with 65,539 late descriptors, about 2.56 million clk_smp cycles, and cannot be
@@ -24,9 +25,9 @@ start = "build/compact/flow/final/alyssum_sync.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the respin takes release 1.5's slot, so the top keeps release 1.5's ports, pin shapes, pin order and outline"
 
-# The respin's RTL is release 1.6's, so its mutants are drawn as release 1.6's configuration draws them: in the peak
-# unit, the register side, the register block's wrapper and the top. The other units, unchanged since release 1.2 and
-# drawn by that release's configuration, are simulated as written, with the modules inside them.
+# Mutants are drawn where the RTL changed since release 1.2: the burst scheduler with its tap unit, the peak unit,
+# the tracker with its loops, the register side, the register block's wrapper and the top. The other units, unchanged
+# since release 1.2 and drawn by that release's configuration, are simulated as written, with the modules inside them.
 [[mutants.keep]]
 module = "clock_mux"
 reason = "unchanged since release 1.2, whose configuration draws its mutants"
@@ -48,15 +49,7 @@ module = "smp_input"
 reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
-module = "burst_sched"
-reason = "unchanged since release 1.2, whose configuration draws its mutants"
-
-[[mutants.keep]]
 module = "corr_mf"
-reason = "unchanged since release 1.2, whose configuration draws its mutants"
-
-[[mutants.keep]]
-module = "tracker"
 reason = "unchanged since release 1.2, whose configuration draws its mutants"
 
 [[mutants.keep]]
