@@ -67,24 +67,19 @@ include tools/backend.mk
 # hand-off views and report for chip integration
 include tools/handoff.mk
 
-# functional ECO of release 1.3 on the routed database of release 1.2
+# release 1.3's sources and their synthesis, which the compact derivative takes
 include flow/eco.mk
 include tools/eco.mk
 
-# the 84 MHz grade of release 1.4
-include flow/grade84.mk
-include tools/grade.mk
-
-# the compact derivative of release 1.5
+# the compact derivative of release 1.5, whose routed layout is release 1.8's slot
 include flow/compact.mk
 include tools/compact.mk
 
-# the PEAK register of release 1.6, a metal-only ECO on the compact derivative
+# release 1.6's sources with the PEAK register
 include flow/peak.mk
 include tools/peak.mk
-include flow/peak_handoff.mk
 
-# the compact derivative respun with PEAK in its RTL, release 1.7
+# release 1.8: the compact derivative respun with PEAK and the mended sources
 include flow/compact_peak.mk
 include tools/compact_peak.mk
 
@@ -104,11 +99,10 @@ early: $(FLOW_DIR)/detail_place/detail_place.odb
 signoff-function:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# continuous integration: sign-off of the sources and of the ECO's patched sources, the flow through placement with
-# its checks, the equivalence of its netlist, the early sign-off of the placed design, and the project's own checks,
-# each with a broken input
-CI_STEPS := place signoff-function signoff-eco-function signoff-grade84-function signoff-compact-function \
-    signoff-compact-eco-function signoff-compact-peak-function flow-checks flow-checks-bad check compact-place \
+# continuous integration: sign-off of release 1.2's sources and of release 1.8's patched sources, the flow through
+# placement with its checks, the equivalence of its netlist, the early sign-off of the placed design, and the project's
+# own checks, each with a broken input
+CI_STEPS := place signoff-function signoff-compact-peak-function flow-checks flow-checks-bad check compact-place \
     compact-floorplan-bad equivalence early scan-shift scan-shift-bad loop-latency loop-latency-bad reset-x reset-x-bad
 
 # a failing step whose name is a key of signoff/pending is a listed miss: it is run and reported, with its reason,
@@ -126,18 +120,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off of release 1.2's routed design, of the functional ECO on it, of the 84 MHz grade, of the compact
-# derivative, of the PEAK change on it and of the derivative respun with PEAK, each followed by the project's own checks (for all but release 1.2 also
-# their hand-off views, their checks and the bench on their timing netlists), then the digests of the released
-# designs. The configurations run side by side once release 1.2 is built, with SIGNOFF_PARALLEL sign-offs at a time
-# (flow/release.mk), and each writes its output to build/release/NAME.log.
+# the whole sign-off of release 1.8, followed by the project's own checks, its hand-off views, their checks and the
+# bench on its timing netlist (flow/release.mk, output in build/release/compact-peak.log), then the digests of the
+# released layouts that release 1.8's build still makes
 SIGNOFF_FLAGS ?=
 
 include flow/release.mk
 
-.PHONY: signoff-release signoff-eco signoff-eco-function signoff-grade84 signoff-grade84-function signoff-compact \
-    signoff-compact-function signoff-compact-eco signoff-compact-eco-function signoff-compact-peak \
-    signoff-compact-peak-function
+.PHONY: signoff-release signoff-compact-peak signoff-compact-peak-function
 signoff:
 	@mkdir -p $(RELEASE_DIR)
 	@cd $(RELEASE_DIR) && rm -f *.log *.start *.end *.checks summary.txt
@@ -164,69 +154,30 @@ signoff-release: final gds final_timing
 	$(MAKE) --no-print-directory clocks checks flow-checks check || status=1; \
 	exit $$status
 
-signoff-eco: eco-final $(SIGNOFF_MACRO_VIEWS)
-	@status=0; \
-	signoff run signoff/$(DESIGN_TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks eco-handoff || status=1; \
-	exit $$status
-
-# the ECO's patched RTL and bench, for CI
-signoff-eco-function: eco-sources
-	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench --out build/signoff/eco-function
-
-signoff-grade84: grade84-final eco-final $(SIGNOFF_MACRO_VIEWS)
-	@status=0; \
-	signoff run signoff/$(DESIGN_TOP)_84.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory grade84-checks grade84-handoff || status=1; \
-	exit $$status
-
-signoff-compact: compact-final eco-final $(SIGNOFF_MACRO_VIEWS)
-	@status=0; \
-	signoff run signoff/$(DESIGN_TOP)_compact.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory compact-checks compact-handoff || status=1; \
-	exit $$status
-
-signoff-compact-eco: peak-final compact-final eco-final $(SIGNOFF_MACRO_VIEWS)
-	@status=0; \
-	signoff run signoff/$(DESIGN_TOP)_compact_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory peak-checks peak-handoff || status=1; \
-	exit $$status
-
-signoff-compact-peak: compact-peak-final peak-final compact-final eco-final $(SIGNOFF_MACRO_VIEWS)
+signoff-compact-peak: compact-peak-final compact-final $(SIGNOFF_MACRO_VIEWS)
 	@status=0; \
 	signoff run signoff/$(DESIGN_TOP)_compact_peak.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory compact-peak-checks compact-peak-handoff || status=1; \
 	exit $$status
 
-# the respin's sources (release 1.6's patched RTL and bench), for CI
+# release 1.8's patched sources (RTL, model and bench), for CI
 signoff-compact-peak-function: compact-peak-sources
 	signoff run signoff/$(DESIGN_TOP)_compact_peak.toml --only lock,design,bench --out build/signoff/compact-peak-function
 
-# the change's patched RTL and bench, for CI
-signoff-compact-eco-function: peak-sources
-	signoff run signoff/$(DESIGN_TOP)_compact_eco.toml --only lock,design,bench --out build/signoff/compact-eco-function
-
-# the derivative's lock, design and bench (release 1.3's sources), for CI
-signoff-compact-function: eco-sources
-	signoff run signoff/$(DESIGN_TOP)_compact.toml --only lock,design,bench --out build/signoff/compact-function
-
-# the grade's RTL and bench at its clk_smp period, for CI
-signoff-grade84-function: grade84-sources
-	signoff run signoff/$(DESIGN_TOP)_84.toml --only lock,design,bench --out build/signoff/grade84-function
-
-# the released designs (release 1.2, the ECO, the 84 MHz grade, the compact derivative and release 1.6's PEAK change)
-# as built now against the digests of the routed DEF and final netlist that their own release runs built
+# release 1.2 and the compact derivative of release 1.5, whose layouts release 1.8's build still makes, as built now
+# against the digests of the routed DEF and final netlist that their own release runs built
 # (runs/released_designs.sha256, written by flow/digests.py); then the same check with one netlist changed by a comment
 # line, which must fail
+RELEASED_BUILT := release-1.2 compact-1.5
 .PHONY: released-digests released-digests-bad
-released-digests: final eco-final grade84-final compact-final peak-final
-	python3 flow/digests.py check runs/released_designs.sha256
+released-digests: final compact-final
+	python3 flow/digests.py check runs/released_designs.sha256 $(addprefix --design ,$(RELEASED_BUILT))
 	@$(MAKE) --no-print-directory released-digests-bad
 
 released-digests-bad: final
 	@mkdir -p build/digests_bad
 	{ cat $(FINAL_DIR)/$(DESIGN_TOP).v; echo "// changed"; } > build/digests_bad/$(DESIGN_TOP).v
-	@if python3 flow/digests.py check runs/released_designs.sha256 \
+	@if python3 flow/digests.py check runs/released_designs.sha256 $(addprefix --design ,$(RELEASED_BUILT)) \
 	    --replace $(FINAL_DIR)/$(DESIGN_TOP).v=build/digests_bad/$(DESIGN_TOP).v; then \
 	    echo "released-digests-bad: the check passed a changed netlist"; exit 1; \
 	else echo "released-digests-bad: failed as expected on the changed netlist"; fi
@@ -256,15 +207,6 @@ runs/compact.png: $(COMPACT_DIR)/flow/final/$(DESIGN_TOP).def flow/routed_pictur
 	klayout -zz -r flow/routed_picture.py -rd def_file=$< -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd out=$@ \
 	    -rd width=1000 -rd height=640
 
-# the compact derivative with the PEAK change: the used spare cells in red, the free ones in light blue, and the
-# peak unit's maximum and mean registers and the register side's read-data register in dark blue
-runs/compact_eco.png: $(PEAK_DIR)/flow/final/$(DESIGN_TOP).def $(PEAK_DIR)/handoff/$(DESIGN_TOP)_used_spares.csv \
-    flow/peak_picture.py
-	klayout -zz -r flow/peak_picture.py -rd def_file=$< -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
-	    -rd used=$(PEAK_DIR)/handoff/$(DESIGN_TOP)_used_spares.csv \
-	    -rd ends="u_corr_peak.best u_corr_peak.mean_held u_ahb_regs.u_register_side.held_read_data" -rd out=$@ \
-	    -rd width=1000 -rd height=660
-
 # the respin with PEAK: its PEAK registers (the maximum's capture flip-flops, the mean register and the read-data
 # register) in dark blue and its spare cells in light blue; it uses no spare, so the used list is empty
 runs/compact_peak.png: $(COMPACT_PEAK_FLOW_DIR)/final/$(DESIGN_TOP).def flow/peak_picture.py
@@ -281,7 +223,7 @@ COMPACT_PEAK_MASKS := $(COMPACT_PEAK_DIR)/handoff/$(DESIGN_TOP)_masks.csv
 compact-peak-masks: flow/mask_compare.py
 	@test -f $(COMPACT_PEAK_FLOW_DIR)/final/$(DESIGN_TOP).gds || { echo "compact-peak-masks: make compact-peak-final first"; exit 1; }
 	@mkdir -p $(dir $(COMPACT_PEAK_MASKS))
-	@python3 flow/mask_compare.py compare $(PEAK_START_GDS) $(COMPACT_PEAK_FLOW_DIR)/final/$(DESIGN_TOP).gds \
+	@python3 flow/mask_compare.py compare $(COMPACT_PEAK_SLOT_GDS) $(COMPACT_PEAK_FLOW_DIR)/final/$(DESIGN_TOP).gds \
 	    $(COMPACT_PEAK_MASKS) --threads $(THREADS); status=$$?; \
 	if [ $$status -eq 1 ]; then echo "compact-peak-masks: base layers differ from release 1.5's, as a respin's must"; \
 	else echo "compact-peak-masks: comparison exited with $$status, not 1"; exit 1; fi
@@ -299,17 +241,6 @@ compact-peak-congestion: flow/congestion_summary.py
 	    $(COMPACT_PEAK_FLOW_DIR)/global_route/congestion_repaired.rpt \
 	    $(if $(TRIAL),$(wildcard $(COMPACT_PEAK_DIR)/trials/$(TRIAL)/d*/global_route/congestion_repaired.rpt)); do \
 	    echo "== $$report"; python3 flow/congestion_summary.py $$report $(CONGESTION_REGIONS) --top 6 || exit 1; done
-
-# picture of the 84 MHz grade's routed design
-runs/grade84.png: build/grade84/flow/final/$(DESIGN_TOP).def flow/routed_picture.py
-	klayout -zz -r flow/routed_picture.py -rd def_file=$< -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd out=$@ \
-	    -rd width=1000 -rd height=640
-
-# the area that the functional ECO changed, its cells in red and the counters that they feed in blue
-runs/eco.png: build/eco/flow/final/$(DESIGN_TOP).def flow/eco_picture.py
-	klayout -zz -r flow/eco_picture.py -rd def_file=$< -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
-	    -rd prefix=$(ECO_CELL_PREFIX) -rd registers="$(subst *,,$(ECO_REGISTERS))" -rd margin_um=10 -rd out=$@ \
-	    -rd width=800 -rd height=450
 
 clean:
 	rm -rf $(SYNTH_DIR) $(addprefix $(FLOW_DIR)/,$(FLOW_STAGES) equivalence lib)

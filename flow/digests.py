@@ -5,7 +5,8 @@ write: append to LIST the SHA-256 of each FILE as a release run built it, where 
 build folder (BUILD) and is listed under build/; one line a file, with the design's name and the run's commit.
 
 check: compare each file that LIST names, as built now under build/, with its digest; a missing, unreadable or
-changed file fails. --replace PATH=OTHER reads OTHER in place of PATH (used to show that a changed file fails).
+changed file fails. --replace PATH=OTHER reads OTHER in place of PATH (used to show that a changed file fails);
+--design NAME checks only the files of that design (repeatable), and fails where the list has no such design.
 """
 import argparse
 import hashlib
@@ -41,6 +42,8 @@ def write(arguments):
 
 def check(arguments):
     replace = dict(item.split("=", 1) for item in arguments.replace)
+    chosen = set(arguments.design)
+    listed = set()
     failures = 0
     count = 0
     equal = 0
@@ -53,6 +56,9 @@ def check(arguments):
             failures += 1
             continue
         design, run, expected, path = words
+        listed.add(design)
+        if chosen and design not in chosen:
+            continue
         count += 1
         source = replace.pop(path, path)
         try:
@@ -69,6 +75,9 @@ def check(arguments):
             equal += 1
     for path in replace:
         print(f"FAIL  --replace names {path}, which the list does not hold")
+        failures += 1
+    for design in sorted(chosen - listed):
+        print(f"FAIL  --design names {design}, which the list does not hold")
         failures += 1
     if not count:
         print("FAIL  the list holds no digest")
@@ -89,6 +98,7 @@ def main():
     checker = commands.add_parser("check")
     checker.add_argument("list")
     checker.add_argument("--replace", action="append", default=[])
+    checker.add_argument("--design", action="append", default=[], help="check these designs only")
     arguments = parser.parse_args()
     if arguments.command == "write":
         write(arguments)

@@ -1,6 +1,6 @@
 # logs, locks and summary
 RELEASE_DIR := build/release
-RELEASE_CONFIGURATIONS := release eco grade84 compact compact-eco compact-peak
+RELEASE_CONFIGURATIONS := compact-peak
 SIGNOFF_CMD ?= signoff
 # cores of each sign-off run, pinned like the builds' threads
 SIGNOFF_CORES ?= 8
@@ -15,57 +15,11 @@ SIGNOFF_PARALLEL ?= $(shell awk '/^MemTotal:/ { runs = int($$2 / ($(SIGNOFF_PEAK
 # the digests stay equal. -S drops the -k of the make that starts the configurations.
 RELEASE_MAKE = $(MAKE) --no-print-directory -j1 -S THREADS=$(THREADS) BACKEND_THREADS=$(BACKEND_THREADS)
 
-# Release 1.2's build and release 1.3's synthesis are made once, before the other configurations start, and the
-# later steps take them as they stand (-o). Each make rewrites the input stamps of every stage that it walks, and two
-# makes that walk one stage at once can leave a stamp half written and start a rebuild under a running sign-off.
-RELEASE_BASE_FILES = $(FINAL_DIR)/$(DESIGN_TOP).def $(ECO_START) $(STITCH_LOG) $(GRADE_PIN_SOURCE)
-RELEASE_KEEP = $(addprefix -o ,$(RELEASE_BASE_FILES) eco-synth)
-
-# configurations
-release_config_release := signoff/$(DESIGN_TOP).toml
-release_build_release := final gds final_timing eco-synth
-release_checks_release := clocks checks flow-checks check
-release_keep_release :=
-
-release_config_eco := signoff/$(DESIGN_TOP)_eco.toml
-release_build_eco := eco-final
-release_checks_eco := eco-checks eco-handoff
-release_keep_eco = $(RELEASE_KEEP)
-
-release_config_grade84 := signoff/$(DESIGN_TOP)_84.toml
-release_build_grade84 := grade84-final
-release_checks_grade84 := grade84-checks grade84-handoff
-release_keep_grade84 = $(RELEASE_KEEP)
-
-release_config_compact := signoff/$(DESIGN_TOP)_compact.toml
-release_build_compact := compact-final
-release_checks_compact := compact-checks compact-handoff
-release_keep_compact = $(RELEASE_KEEP)
-
-release_config_compact-eco := signoff/$(DESIGN_TOP)_compact_eco.toml
-release_build_compact-eco := peak-final
-release_checks_compact-eco := peak-checks peak-handoff
-release_keep_compact-eco = $(RELEASE_KEEP)
-
+# configuration
 release_config_compact-peak := signoff/$(DESIGN_TOP)_compact_peak.toml
 release_build_compact-peak := compact-peak-final
 release_checks_compact-peak := compact-peak-checks compact-peak-handoff
-release_keep_compact-peak = $(RELEASE_KEEP)
-
-# Two own checks start a make of their own, which takes nothing as it stands. The derivative's floorplan check on a
-# bad outline walks release 1.2's placement, and the grade's slot check walks the ECO's final views. The checks that
-# walk the same folder take turns on its lock.
-release_locks_release := flow
-release_locks_eco := eco
-release_locks_grade84 := eco
-release_locks_compact := flow
-
-# order of the configurations
-release-build-eco release-build-grade84 release-build-compact: release-build-release
-release-build-compact-eco: release-build-compact
-# the respin's sources are release 1.6's patched copy, whose stages the change's build walks too
-release-build-compact-peak: release-build-compact-eco
-release-run-grade84 release-run-compact: release-build-eco
+release_keep_compact-peak :=
 
 .PHONY: release-configurations $(foreach name,$(RELEASE_CONFIGURATIONS),release-build-$(name) release-run-$(name))
 release-configurations: $(addprefix release-run-,$(RELEASE_CONFIGURATIONS))
