@@ -21,6 +21,9 @@ COMPACT_PEAK_SLOT_GDS := $(COMPACT_DIR)/flow/final/$(DESIGN_TOP).gds
 #   flip-flops of the register side with its counters and of the peak unit's search control and result stage, on an
 #   85 um grid that replaces it there
 # - scan_clk balanced over every sink of the three trees, for the 0.8 ns skew in shift mode
+# - the foot of the channel between replay hi and FIFO lo, 250 um high, for buffers only: release 1.8's netlist drew
+#   the correlator's delay line and peak logic, the tracker control and the scheduler deep into that channel, whose
+#   wires then overflowed its north mouth by 448 tracks on the flow's draw (runs/release18.rst)
 COMPACT_PEAK_SETTINGS := DIE_AREA=3000000 DIE_ASPECT=1.50 \
     NORTH_CHANNEL=113 NORTH_PAIR=centre NORTH_PINS=channel \
     PIN_SOURCE_DEF=$(COMPACT_PEAK_SLOT) PIN_SOURCE_SHIFT= \
@@ -31,7 +34,7 @@ COMPACT_PEAK_SETTINGS := DIE_AREA=3000000 DIE_ASPECT=1.50 \
         sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__buf_4" \
     SPARE_FOCUS="u_ahb_regs.u_register_side.* u_corr_peak.best* u_corr_peak.mean_held* u_corr_peak.peak_maximum* \
         u_corr_peak.state* u_corr_peak.window_* u_corr_peak.step_* u_corr_peak.served_end* u_corr_peak.last_step*" \
-    SPARE_FOCUS_PITCH=85 SPARE_FOCUS_FLOPS=12 SCAN_CLOCK_SCRIPT=flow/scan_clock_sinks.tcl
+    SPARE_FOCUS_PITCH=85 SPARE_FOCUS_FLOPS=12 SCAN_CLOCK_SCRIPT=flow/scan_clock_sinks.tcl SOUTH_POCKET=250
 
 # the floorplan check also holds the placed design to the slot: pins as copied, macro places, and each pin group
 # within the stretch of edge that its macros leave
