@@ -6,7 +6,8 @@ changes; budgets), and again in a second reading of the plan. The plan and limit
 in the same way against the requirements and release 1.3's records (rows G). The plan of the compact derivative was
 reviewed in the same way against the requirements and release 1.3's records (rows CD), and the plan of the
 metal-only change of release 1.6 against the requirements and release 1.5's records (rows M), and the plan of the
-respin of release 1.7 against the requirements and release 1.6's records (rows P). Each row gives the failing
+respin of release 1.7 against the requirements and release 1.6's records (rows P), and the mends of release 1.8
+against the requirements and release 1.7's records (rows F). Each row gives the failing
 case that was shown, its severity, the fix now in the specification, and the test or run that covers it. Bench runs
 are named by their plusargs (see tb/), flow runs by their record in runs/.
 
@@ -337,3 +338,59 @@ are named by their plusargs (see tb/), flow runs by their record in runs/.
      - the respin's scan chain description and the shift simulation through every chain (``make
        compact-peak-checks``, ``make compact-peak-handoff``); make signoff's summary lines; the machine's memory
        sampled over the respin's release run (README, section Sign-off time and memory)
+   * - F1
+     - Judging a queued descriptor late against the window of a search that the correlator has taken but not yet
+       started would mark it wrongly when that search itself turns late in WAIT, since a late search never becomes
+       the window that ran last; a descriptor searchable after all would then be answered late.
+     - serious
+     - A queued descriptor is judged only while the correlator holds a search in RUN, LOAD, SIGN or ROTATE, which
+       can no longer turn late, and only the first one not yet marked; the correlator answers a marked descriptor
+       late through its own late path, and an assertion holds that every marked take is answered late.
+     - bench run ``sps5p3`` (two searches at exactly the minimum spacing with one and then two late descriptors
+       between them, each search found and delivered), the twelve bench runs with their assertions in the four-state
+       simulator, and the mutants drawn in the scheduler and the peak unit (runs/release18.rst)
+   * - F2
+     - A burst that starts later in its preamble to hold the replay lag would keep its seed flags on symbol indices
+       0 and 1, which are then never replayed, so the carrier loop would start without its phase seed; and its known
+       chips would be taken from the wrong indices if counting restarted at 0.
+     - serious
+     - The symbol index starts at the number of symbols skipped, so known chips and the unique word keep their
+       places, and a counter marks the first two symbols replayed as the seed.
+     - bench run ``sps16`` (132 bursts back to back at SPS 4.2, 8.0 and 16.8 and one terminal following itself, each
+       delivered whole with its unique word and signs checked)
+   * - F3
+     - A skip bound below the lag at start of a burst that starts alone would take preamble symbols from isolated
+       bursts too, and one close to the 500-cycle limit would leave a stalled decoder no margin in a back-to-back run.
+     - moderate
+     - Bounds of 192, 264 and 376 cycles (m = 1, 2, 4), above the 172, 245 and 357 cycles of an isolated burst at the
+       widest window, leaving 308, 236 and 124 cycles to a stalled decoder; at most 16 symbols are skipped, and the
+       pull-in figures of Loop gains are stated for 8 or fewer.
+     - bench runs ``workload``, ``sps5p3``, ``sps8`` and ``sps16``, where no isolated burst skips, ``backpressure``,
+       whose bursts after the stall skip, and ``sps16``'s back-to-back run; the loss of pull-in beyond 8 skips is
+       listed in the README
+   * - F4
+     - The slip flag compared the new lane offset with the old for a decrease, which marks each step down instead of
+       the wrap while the position moves back (SPS mod 4 above 2); at SPS mod 4 of exactly 2 the direction is not
+       settled by the position alone.
+     - moderate
+     - The flag follows the direction that SPS mod 4 gives, the wrap from 0 to 3 at 2 or more, and the checker's
+       rule with it.
+     - bench run ``sps8`` (a burst at SPS 7.8 with its slips counted and one at 6.2 followed lane by lane)
+   * - F5
+     - scan_clk's skew was measured nowhere, and the scan-clock script balanced tree means on a sample of sinks
+       through an inverter left by placement's repair, so the spread over all sinks of the three trees (1.947 ns at
+       ss on release 1.7) was unbounded; the timing-loop check reported the shortest path of the loop.
+     - serious
+     - The clock report measures scan_clk in shift mode over every sink at each corner against 0.8 ns, the scan
+       clock is balanced over every sink, and the loop check reports the longest path.
+     - ``make clocks`` and ``make clocks-bad``, ``make loop-latency`` and ``make loop-latency-bad`` (within ``make
+       compact-peak-checks``, runs/release18.rst)
+   * - F6
+     - Release 1.8's netlist drew the correlator's delay line and peak logic, the tracker control and the scheduler
+       deep into the channel between replay hi and FIFO lo, whose wires overflowed its north mouth by 448 tracks on
+       the flow's draw and missed setup at func ss by 1.164 ns after detailed routing.
+     - serious
+     - The foot of that channel, 250 um high, takes buffers only (``SOUTH_POCKET``), chosen from global-route trials
+       of two draws at 250 and 400 um against the draws without it.
+     - the trial record (``make compact-peak-trial``, runs/release18.rst) and the flow's own global route; sign-off's
+       slack

@@ -130,8 +130,13 @@ The minimum lead is ``S >= 160 + H_raw/4``. A descriptor whose filter cannot be 
 opens, because it came too late or because the previous search still holds the filter, is reported by a miss header
 with the late flag. Consecutive preambles must therefore be at least ``m*(4L - 1 + D) + 2*H_raw + 16`` raw samples
 apart (with the symbols below), which a burst of 131 symbols or more (N of 51 or more) at the widest window always
-meets when the bursts do not overlap on air. After six or more late descriptors in a row, a descriptor at exactly the
-minimum spacing can itself turn late, because each late answer takes a few cycles of the correlator.
+meets when the bursts do not overlap on air. While the correlator holds a search whose window has begun, the
+scheduler marks the first queued descriptor whose warm-up point, ``4*k_nom/m - H - 4`` filter samples, lies before
+that window's end (modulo 2^16), and goes on to the next. No taps are expanded for a marked descriptor, so the tap
+unit prepares the next one meanwhile, and the correlator answers a marked descriptor with the late miss header in
+the cycle after it takes it. A late answer thus takes two cycles of the correlator, and after six or more late
+descriptors in a row a descriptor at exactly the minimum spacing can itself turn late. A descriptor that is late by
+its own start while no search is held still costs one tap expansion before its answer.
 
 Every accepted descriptor gets a 4-bit sequence number, counted from 0 after a ``clk_smp`` reset.
 
@@ -193,7 +198,7 @@ Tracker
 -------
 
 The tracker starts a found burst at preamble symbol 0, whose peak lies at ``4*k_nom + timing + SPS/2`` raw samples,
-with the seed of its terminal, and ends after the last data symbol. It delivers the unique word and data symbols,
+or up to 16 symbols later (Burst order), with the seed of its terminal, and ends after the last data symbol. It delivers the unique word and data symbols,
 16 + N in all. Preamble and unique word run the loops with known symbols, data with quadrant decisions.
 
 Replay. The tracker reads one sample cycle per clock from the replay buffer and keeps the last two, eight samples
@@ -213,8 +218,10 @@ coefficients from a table of 32 phases of mu. The resampler runs one cycle behin
 in the last eight samples.
 
 Timing loop. The detector forms ``e = Re(conj(a) * z')``, where z' is the derotated derivative and a is the known
-symbol or the decision. A PI filter turns e into the loop correction. From resampler output to lane-offset
-register the loop is at most 8 cycles.
+symbol or the decision. A PI filter turns e into the loop correction. The longest register path from the resampler
+output to the lane-offset register has 8 stages, the limit: the derotator's products, the derotated slope, the
+timing error, the integral and ``step_base`` (or the proportional step and the held proportional term), the step, the
+NCO position and the lane offset. No register can be added on either branch.
 
 Carrier loop. The derotator multiplies the interpolated symbol by ``exp(-j*theta)`` from a sine table. The phase
 detector forms ``Im(z * conj(a))``, and a PI filter drives the phase NCO. The loop starts at
@@ -245,15 +252,23 @@ the phase by ``e_c * 2^-(kp+13)`` cycles and the frequency by ``e_c * 2^-(ki+14)
 and the reset values, the carrier loop has Kp = 0.074 and Ki = 0.0023, and the timing loop corrects about 0.04 of the
 timing error per symbol. These pull in a frequency error of 1/128 cycle per symbol, a start timing error of 1.5
 samples at m = 1 and of m/2 + 0.75 samples at m = 2 and 4, and any starting phase within the preamble. At m = 4,
-bursts with start errors up to 3 samples decode. The carrier phase starts from the first two preamble symbols, to the
-nearest eighth of a cycle.
+bursts with start errors up to 3 samples decode. These figures hold for a burst that skips 8 preamble symbols or
+fewer (Burst order). The carrier phase starts from the first two preamble symbols replayed, to the nearest eighth of
+a cycle.
 
 Output scaling. Soft symbols are 16 times the sample scale (about 768 at amplitude 48), saturated to 12 bits.
 
 Burst order. A found burst's header is handed to the formatter once the loops are loaded and the previous burst's
 last symbol is out. A seed is read when the tracker takes the result, which may be while the previous burst still
 runs. If that burst is of the same terminal, setup waits for its unique-word outcome and takes its integrators.
-There are at least 8 cycles between one burst's last strobe and the next burst's first.
+Each burst boundary costs the replay several read cycles (6 at SPS 4.2: setup after the previous burst's last
+strobe, the restart of the reads at the next start and the loads), which the tracker, reading one cycle per clock,
+cannot make up by reading faster. A found burst whose setup waits for the one before therefore starts up to 16 preamble
+symbols late: its start moves on by one symbol in each waiting cycle in which the replay lag at its first read would
+exceed 192, 264 or 376 cycles (m = 1, 2 and 4). Skipped symbols are not replayed, and the others keep their indices,
+so the known chips and the unique word stay in place. A burst that starts alone never skips, since its lag at the
+first read is at most 172, 245 or 357 cycles at the widest window. Bursts back to back on air thus hold the lag at
+the bound, and only a decoder holding ``sym_ready`` low can drive it to the limit.
 
 Formatter and output words
 --------------------------
@@ -378,10 +393,13 @@ Clocks, modes and resets
      - 0.050 ns
      - shift
      -
-     -
+     - 0.8 ns
 
 The functional clocks are asynchronous to each other. Each tree starts at a ``clock_mux`` that selects
-``scan_clk`` when ``scan_mode`` is 1. In ``func`` mode ``scan_mode`` and ``scan_en`` are 0, in ``shift`` mode both
+``scan_clk`` when ``scan_mode`` is 1. In ``shift`` mode ``scan_clk`` drives all three trees, and its skew is the
+spread of its arrival over every sequential sink of the three trees together. It reaches each mux over a buffer
+chain of its own, and the shallower ``clk_fec`` and ``clk_ahb`` trees get delay cells ahead of their muxes so that
+the middle of each tree's window of sink arrivals meets that of ``clk_smp``. In ``func`` mode ``scan_mode`` and ``scan_en`` are 0, in ``shift`` mode both
 are 1. Each domain has an active-low reset that is asserted asynchronously. ``rst_smp_n`` and ``rst_fec_n`` may also
 be released at any time, and each reaches its domain through a two-stage synchronizer that scan mode bypasses.
 ``rst_ahb_n`` is the bus's HRESETn and keeps to the AHB-Lite rule: it is released synchronously, after a rising
@@ -682,7 +700,7 @@ Tracker to formatter:
      - derotated soft symbol
    * - ``symbol_last``, ``symbol_unique``, ``symbol_slip``
      - 1, 1, 1
-     - last symbol of the burst, unique-word symbol, lane offset wrapped at this strobe
+     - last symbol of the burst, unique-word symbol, lane offset wrapped at this strobe (bit 28 of the symbol word)
    * - ``symbol_mu``
      - 4
      - mu, four upper bits
@@ -766,7 +784,8 @@ peak and CORDIC pipeline. The largest case is SPS 16.8 (m = 4, s = 4.2, D = 134)
 256 raw samples, or 325 cycles, and about 355 cycles with the pipeline. At the widest window, with the preamble at
 the window's start, the lag at start is at most about 171 cycles at m = 1, 245 at m = 2 and 356 at m = 4. The lag
 limit of 500 cycles in the 512-cycle buffer then leaves a stalled decoder about 329, 255 and 144 cycles (4.1, 3.2
-and 1.8 us).
+and 1.8 us). In a run of bursts back to back the lag at start is held at the bound of Burst order, which leaves 308,
+236 and 124 cycles (3.9, 3.0 and 1.6 us).
 
 Output FIFO. The tracker starts replay cycles only while the formatter has room (``symbol_room``), so with the
 decoder stalled the FIFO holds about 490 words when the tracker stops, 6.4 us of symbols at 76.2 Mbaud, on top of
