@@ -17,7 +17,8 @@ RELEASE_MAKE = $(MAKE) --no-print-directory -j1 -S THREADS=$(THREADS) BACKEND_TH
 
 # configuration
 release_config_compact-peak := signoff/$(DESIGN_TOP)_compact_peak.toml
-release_build_compact-peak := compact-peak-final
+# the SRAM LEF copies that the configuration's layout checks name, which release 1.8's own folders do not hold
+release_build_compact-peak = compact-peak-final $(SIGNOFF_MACRO_VIEWS)
 release_checks_compact-peak := compact-peak-checks compact-peak-handoff
 release_keep_compact-peak :=
 
