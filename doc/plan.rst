@@ -1181,3 +1181,12 @@ covers the slowest start by half again (runs/compact_peak.rst).
 
 Unchanged. Every target is the base grade's and the derivative's (section Compact derivative, Unchanged), with the
 die at most 3,000,000 um2.
+
+Release 1.8. The mended RTL (compact_peak/rtl.patch: the early late judgement of section Descriptor, the preamble
+skip of section Tracker, Burst order, and the slip flag's direction) is laid out anew in the same slot with the
+same plan and two changes of the layout settings. scan_clk is balanced over every sink of the three trees
+(flow/scan_clock_sinks.tcl, section Clocks, modes and resets). The foot of the channel between replay hi and FIFO lo,
+250 um high, takes buffers only (``SOUTH_POCKET``): without it the mended netlist drew the correlator's delay line
+and peak logic, the tracker control and the scheduler deep into that channel, and their wires overflowed its north
+mouth by some hundreds of tracks on most placement draws (runs/release18.rst). Release 1.7's layout stays as it was
+released, at its own commit.
