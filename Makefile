@@ -140,7 +140,7 @@ signoff:
 	if $(RELEASE_MAKE) released-digests > $(RELEASE_DIR)/digests.log 2>&1; then digests=passed; \
 	else digests=FAILED; status=1; fi; \
 	$(MAKE) --no-print-directory release-summary; \
-	equal=$$(grep '^released digests: ' $(RELEASE_DIR)/digests.log | tail -1); \
+	equal=$$(grep '^released digests: ' $(RELEASE_DIR)/digests.log | head -1); \
 	printf '%-12s %s, %s\n' digests $$digests "$${equal:-see $(RELEASE_DIR)/digests.log}" \
 	    | tee -a $(RELEASE_DIR)/summary.txt; \
 	exit $$status
