@@ -12,6 +12,65 @@ made from the same build. Release 1.2 (commit c999f53, runs/release.rst) has thi
 826898f) and 1.0 (commit 881c206) had earlier layouts with the same outline; 1.0 also had other pin positions on the
 north edge.
 
+Release 1.8
+-----------
+
+Release 1.8 is release 1.7's respin with the RTL mended in three places and laid out anew in the same slot, signed
+off as ``alyssum_sync_compact_peak``; it replaces release 1.7 for every top. ``make compact-peak-handoff`` writes its
+views into ``build/compact_peak/handoff`` under the same file names as release 1.7's. Figures below are from its
+release run (runs/release.rst, Release 1.8; runs/release18.rst).
+
+What stays the same for the top: the ports, their directions and budgets, the pin shapes, pin order and outline of
+release 1.5 (frozen against its routed DEF), the six macros at release 1.5's places, the met5 supply straps, every
+clock, mode and port budget, the register map and PEAK.
+
+What differs at the ports:
+
+- a descriptor that will certainly be late is answered two cycles after the correlator takes it, and the next
+  search no longer waits for a tap expansion behind it (doc/plan.rst, Descriptor); headers, sequence numbers and
+  their order are as before;
+- a found burst whose setup waits for the one before may start up to 16 preamble symbols late, so bursts back to
+  back on air are delivered whole; the symbols delivered and the header are the same (doc/plan.rst, Burst order);
+- bit 28 of a symbol word marks the lane offset's wrap from 0 to 3 where SPS mod 4 is 2 or more, not each step down
+  (doc/plan.rst, symbol word).
+
+What differs in the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.8
+     - release 1.7
+   * - masks
+     - new base layers and metals below met5
+     - as released
+   * - cells
+     - 58,382 synthesized; 70,905 in the layout with taps, fill, hold buffers and spare cells
+     - 55,044 synthesized; 68,080 in the layout
+   * - scan chains
+     - 11,510 flip-flops in chains of 1,438 or 1,439 with 7 lockup latches; release 1.8's ``alyssum_sync_scan.json``
+       must be used
+     - 11,478 flip-flops in chains of 1,434 or 1,435
+   * - scan_clk skew in shift mode over all sinks, ss / tt / ff
+     - 0.467 / 0.185 / 0.127 ns
+     - 1.947 / 1.104 / 0.743 ns
+   * - hold buffers in the final netlist
+     - 254 cells, 1,391.3 um2, 0.16% of 851,226.4 um2
+     - 300 cells, 0.26%
+   * - spare cells
+     - 962 in 74 groups at new places (runs/compact_peak_spares.csv)
+     - 962 in 74 groups
+   * - timing views
+     - its own Liberty, netlists and SPEF
+     - as released
+
+Insertion delay and skew of each domain, functional mode (ns), from ``make compact-peak-checks``: ``clk_smp`` 3.114,
+0.343 / 1.723, 0.185 / 1.152, 0.127 at ss / tt / ff; ``clk_fec`` 1.247, 0.106 at ss; ``clk_ahb`` 1.397, 0.117 at ss.
+Sign-off reads the worst setup at func ss as 0.297 ns and the worst hold, at
+func ff, as 0.063 ns, with the removal of ``rst_ahb_n``'s synchronizer at 0.047 ns there. The block's static IR drop is
+0.12% (2.08 mV) on VPWR, so the top may add up to 1.88% at the block's met5 pins.
+
 Compact derivative respun with PEAK
 -----------------------------------
 

@@ -396,8 +396,10 @@ Clocks, modes and resets
      - 0.8 ns
 
 The functional clocks are asynchronous to each other. Each tree starts at a ``clock_mux`` that selects
-``scan_clk`` when ``scan_mode`` is 1. In ``shift`` mode ``scan_clk`` drives all three trees, and its skew is the
-spread of its arrival over every sequential sink of the three trees together. It reaches each mux over a buffer
+``scan_clk`` when ``scan_mode`` is 1. A clock's insertion delay and skew are the mean and the spread of its arrival
+at the sequential sinks of its tree, each arrival taken midway between the sink's early and late arrival, derates
+included. In ``shift`` mode ``scan_clk`` drives all three trees, and its skew is the spread over every sequential sink
+of the three trees together. It reaches each mux over a buffer
 chain of its own, and the shallower ``clk_fec`` and ``clk_ahb`` trees get delay cells ahead of their muxes so that
 the middle of each tree's window of sink arrivals meets that of ``clk_smp``. In ``func`` mode ``scan_mode`` and ``scan_en`` are 0, in ``shift`` mode both
 are 1. Each domain has an active-low reset that is asserted asynchronously. ``rst_smp_n`` and ``rst_fec_n`` may also

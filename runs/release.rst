@@ -1,6 +1,65 @@
 Releases
 ========
 
+Release 1.8
+-----------
+
+Release 1.8 is release 1.7's respin with the RTL mended in three places, scan_clk balanced over every sink and the
+foot of the channel between replay hi and FIFO lo kept for buffers, laid out anew in release 1.5's slot
+(runs/release18.rst). It holds one design; the earlier layouts, with the ECO and metal-change scripts, are outside
+its build and run at 276215b. Its release run is one ``make signoff`` in one fresh clone.
+
+The release run used a fresh clone of 01bb30c with an empty build folder (2026-12-23, 00:22 to 02:15), on a machine
+of 15 cores and 47 GB:
+
+- ``make compact-peak-final THREADS=8 BACKEND_THREADS=8`` (7 min): release 1.2's floorplan, release 1.5's layout (its
+  slot) and release 1.8 to their final views. The routed DEF and final netlist equal the working build's (sha256
+  76d79e97... and a938c49f...); ``make final gds final_timing`` with the same threads then built release 1.2 (4 min);
+- the sign-off record there, ``signoff run signoff/alyssum_sync_compact_peak.toml --record -j 8`` (40 min): SIGNOFF
+  PASS, 30 passed, committed as 932f26e (runs/signoff.csv);
+- after 932f26e was pulled into the clone (whose source copy was made again: one RTL comment changed, and synthesis
+  gave the same netlist, so no layout stage ran again), ``make signoff THREADS=8 BACKEND_THREADS=8
+  SIGNOFF_FLAGS=--release`` (56 min, 01:19 to 02:15): the sign-off with the release bars (35 min), then ``make
+  compact-peak-checks compact-peak-handoff`` (20 min), then ``make released-digests``.
+
+The sign-off with the release bars:
+
+::
+
+    PASS  ir           2 of 2 items passed, 559 s
+    PASS  lvs          11 of 11 items passed, 762 s
+    PASS  rtl          7 of 7 items passed, 803 s
+    PASS  mutants      12 of 12 items passed, 984 s
+    PASS  drc          3 of 3 items passed, 1304 s
+    PASS  gatesim      24 of 24 items passed, 2067 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS alyssum_sync_compact_peak: 31 passed; not applicable: rebuilt, levels, faults
+
+Its own checks all passed: ``make clocks`` in both modes (clk_smp 3.114 ns at ss with 0.343 ns skew; scan_clk's
+skew over 11,677 sinks 0.467, 0.185 and 0.127 ns at ss, tt and ff; hold buffers 254 cells, 0.16%) and ``make
+clocks-bad`` failing at every corner as it must, the flow checks in both modes, the floorplan check with the slot
+and its broken copy with FIFO lo moved failing, reset-x (4,825 output samples known), the scan chain description and
+the shift through the eight chains on the routed netlist (11,510 flip-flops, 7 lockup latches, 1,951 shifts), the
+timing loop (8 stages, limit 8) and its broken input failing with 9, reset timing at ss, tt and ff, the hand-off
+views with the plain, Liberty and timing checks (six scenes) and each broken input failing, the twelve bench runs on
+the timing netlist with the broken workload run failing, the spare list (962 cells in 74 groups) against the routed
+DEF and runs/compact_peak_spares.csv with its broken copy failing, and the spare reach.
+
+The digest check:
+
+::
+
+    pass  release-1.2: build/flow/final/alyssum_sync.def equals the release run of 9d81ffc's
+    pass  release-1.2: build/flow/final/alyssum_sync.v equals the release run of 9d81ffc's
+    pass  compact-1.5: build/compact/flow/final/alyssum_sync.def equals the release run of b5dda95's
+    pass  compact-1.5: build/compact/flow/final/alyssum_sync.v equals the release run of b5dda95's
+    released digests: 4 of 4 files equal
+    released-digests-bad: failed as expected on the changed netlist
+
+The summary line of that run printed the digest count of the broken-input check (3 of 4) in place of the check's
+own (4 of 4); make signoff takes the first count since.
+
 Release 1.7
 -----------
 

@@ -84,6 +84,12 @@ input adds a flop in front of every ``step_base`` register, on the integral path
      - 2.828 FAIL
      - 1.888 FAIL
 
+Sign-off's own ``clock_skew_ns`` figure, which it reports without a limit, reads 0.850 ns for release 1.8 (release
+1.2's record: 0.946 ns); its definition is the sign-off's. Taken from the earliest early arrival to the latest late
+arrival over the same sinks, the spread at ss is 0.918 ns, against 0.467 ns between the midway arrivals by which the
+specification measures every clock's skew (doc/plan.rst, Clocks, modes and resets). ``clk_smp``'s 0.343 ns is
+measured the same way.
+
 In release 1.7, scan_clk reached the muxes through an ``inv_2`` that placement's repair had left on it, which drove
 the new 1,200 um chains at about 2 ns of slew; the trees' means were balanced on that, and the slew repair after
 the balance took up to 2.6 ns off the clk_fec tree, so clk_fec and clk_ahb arrived about 1.66 ns before clk_smp at

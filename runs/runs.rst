@@ -278,6 +278,16 @@ Runs
      - 0
      - 853,271, no cell added; SIGNOFF FAIL, 27 passed (slew 331 pins at ss, worst 5.668 ns; load 9 pins; setup;
        the wrap run on the routed netlist); 228 spare cells used, 337 nets rerouted
+   * - `release18 <release18.rst>`_ (release 1.8)
+     - mended sources synthesized, the layout in release 1.5's slot to final views and GDS; trials with and without
+       the channel's pocket, checks, hand-off views, whole sign-off with --record
+     - func ss 0.297, tt 3.348, ff 4.173; shift ss 14.459 (sign-off); func ss 0.183 (flow)
+     - 0.00
+     - func 0.339 / 0.145 / 0.063, shift 0.284 / 0.150 / 0.073 (ss / tt / ff); removal 0.047 at ff
+     - 54 at global route, 92 after its repairs (first run without the pocket: 579, 653), none after detailed route
+     - 0
+     - 851,226 in 2,999,538 um2 of die; SIGNOFF PASS, 30 passed; clk_smp skew 0.343 ns, scan_clk 0.467 ns at ss;
+       hold cells 0.16%; 962 spare cells
    * - `compact_peak <compact_peak.rst>`_ (respin with PEAK)
      - synthesis of release 1.6's patched sources, the layout in release 1.5's slot to final views and GDS; trials,
        crossing, checks, hand-off views, whole sign-off with --record
@@ -288,6 +298,16 @@ Runs
      - 0
      - 850,897 in 2,999,538 um2 of die; SIGNOFF PASS, 30 passed; clk_smp 2.991 ns at ss, skew 0.331 ns; hold cells
        0.26%; 962 spare cells
+   * - `release <release.rst>`_ (1.8)
+     - fresh clone of 01bb30c: ``make compact-peak-final``, record at 932f26e, then ``make signoff
+       SIGNOFF_FLAGS=--release`` there
+     - as release18
+     - 0.00
+     - 0.047 (func ff, removal)
+     - as release18
+     - 0
+     - SIGNOFF PASS for release 1.8, 31 passed with the record; every own check passed; 4 of 4 released digests
+       equal; release 1.8
    * - `release <release.rst>`_ (1.7)
      - fresh clone of fd0a66e: ``make final gds final_timing eco-final compact-final peak-final compact-peak-final``,
        then at 276215b ``make signoff-compact-peak SIGNOFF_FLAGS=--release`` and ``make released-digests``
