@@ -343,12 +343,16 @@ are named by their plusargs (see tb/), flow runs by their record in runs/.
        started would mark it wrongly when that search itself turns late in WAIT, since a late search never becomes
        the window that ran last; a descriptor searchable after all would then be answered late.
      - serious
-     - A queued descriptor is judged only while the correlator holds a search in RUN, LOAD, SIGN or ROTATE, which
-       can no longer turn late, and only the first one not yet marked; the correlator answers a marked descriptor
-       late through its own late path, and an assertion holds that every marked take is answered late.
+     - A queued descriptor is judged against a search's window only while the correlator holds that search in RUN,
+       LOAD, SIGN or ROTATE, which can no longer turn late. With no search held it is judged against the last
+       window and the filter input, which no search taken later can move back (doc/plan.rst, Descriptor). Only the
+       first one not yet marked is judged; the correlator answers a marked descriptor late through its own late
+       path, and an assertion holds that every marked take is answered late.
      - bench run ``sps5p3`` (two searches at exactly the minimum spacing with one and then two late descriptors
-       between them, each search found and delivered), the twelve bench runs with their assertions in the four-state
-       simulator, and the mutants drawn in the scheduler and the peak unit (runs/release18.rst)
+       between them, each search found and delivered; three late descriptors taken with the block idle ahead of one
+       with the minimum lead at m = 4, which is searched), bench run ``search`` (late descriptors with starts of 3
+       to 31 cycles, each counted at the same edge), the twelve bench runs with their assertions in the four-state
+       simulator, and the mutants drawn in the scheduler and the peak unit (runs/release18.rst, runs/release19.rst)
    * - F2
      - A burst that starts later in its preamble to hold the replay lag would keep its seed flags on symbol indices
        0 and 1, which are then never replayed, so the carrier loop would start without its phase seed; and its known

@@ -130,13 +130,28 @@ The minimum lead is ``S >= 160 + H_raw/4``. A descriptor whose filter cannot be 
 opens, because it came too late or because the previous search still holds the filter, is reported by a miss header
 with the late flag. Consecutive preambles must therefore be at least ``m*(4L - 1 + D) + 2*H_raw + 16`` raw samples
 apart (with the symbols below), which a burst of 131 symbols or more (N of 51 or more) at the widest window always
-meets when the bursts do not overlap on air. While the correlator holds a search whose window has begun, the
-scheduler marks the first queued descriptor whose warm-up point, ``4*k_nom/m - H - 4`` filter samples, lies before
-that window's end (modulo 2^16), and goes on to the next. No taps are expanded for a marked descriptor, so the tap
-unit prepares the next one meanwhile, and the correlator answers a marked descriptor with the late miss header in
-the cycle after it takes it. A late answer thus takes two cycles of the correlator, and after six or more late
-descriptors in a row a descriptor at exactly the minimum spacing can itself turn late. A descriptor that is late by
-its own start while no search is held still costs one tap expansion before its answer.
+meets when the bursts do not overlap on air.
+
+The correlator judges the first queued descriptor not yet marked in every cycle but the one in which it takes that
+descriptor with its taps, and the scheduler marks it late where its warm-up point, ``4*k_nom/m - H - 4`` filter
+samples, lies (modulo 2^16)
+
+- before the window's end of a search that the correlator holds in RUN, LOAD, SIGN or ROTATE,
+- with no search held and the filter running on, before the window's end of the last search or more than 127 filter
+  samples behind the filter input,
+- with the filter stopped, before the filter input plus 4, and with the correlator idle, before the filter input
+  plus 4 that its WAIT would see at the earliest: the tap unit's remaining cycles (38 from its start) and two more,
+  with a filter step of four samples every m cycles after the last.
+
+Each case is one in which the correlator would answer the descriptor late. No taps are expanded for a marked
+descriptor, so the tap unit prepares the next one meanwhile, and the correlator answers a marked descriptor with the
+late miss header in the cycle after it takes it. A late answer thus takes two cycles of the correlator. With the
+block idle and ``smp_valid`` high in every cycle a descriptor is marked exactly when it would turn late in WAIT, so
+each late descriptor ahead of another delays that one's taps by about two cycles, and a descriptor with the minimum
+lead and no search or waiting result ahead of it is searched whatever late descriptors were queued before it. The
+filter input stands while ``smp_valid`` is low, so a descriptor marked in such a stretch, whose warm-up point then
+lies within 48 sample cycles of the filter input, may be one whose search could still have begun. After six or more
+late descriptors in a row a descriptor at exactly the minimum spacing can itself turn late.
 
 Every accepted descriptor gets a 4-bit sequence number, counted from 0 after a ``clk_smp`` reset.
 
@@ -531,16 +546,17 @@ response.
 SPS, SEARCH and the unique words may change only while no descriptor is queued or running. Bits outside a
 register's fields, and other register addresses below 0x400, read as zero and ignore writes.
 
-Event counters. HEADERS, MISSES and ABORTS count on ``clk_smp`` and return to 0 only by ``rst_smp_n`` or by a
-clear. A write to CTRL with bit 1 (CLEAR_COUNTS) set clears all three at the ``clk_smp`` edge at which the register
-side performs the write, and bit 0 takes the written value at the same edge. A header counted at that edge is kept,
-so each counter that counts at the clearing edge reads 1 after it, and no event is lost between two clears. A write
-to CTRL with bit 1 at 0 leaves the counters unchanged. A counter that reaches 0xFFFF stays there until it is
-cleared, so a read of 0xFFFF means at least 65,535 events since the last clear or reset. With no descriptor queued
-or running, SPS below 0x055556 (m = 1) and ``smp_valid`` high in every cycle, the miss header of a late descriptor
-is counted by HEADERS and MISSES at the 47th ``clk_smp`` edge after the edge that takes the descriptor. Software that reads the
-counters once per frame and then writes CTRL with CLEAR_COUNTS loses only the events counted between the read and
-the clear; writing the clear together with the enable it already holds keeps the block running.
+Event counters. HEADERS, MISSES and ABORTS count on ``clk_smp`` and return to 0 only by ``rst_smp_n`` or by a clear. A
+write to CTRL with bit 1 (CLEAR_COUNTS) set clears all three at the ``clk_smp`` edge at which the register side performs
+the write, and bit 0 takes the written value at the same edge. A header counted at that edge is kept, so each counter
+that counts at the clearing edge reads 1 after it, and no event is lost between two clears. A write to CTRL with bit 1
+at 0 leaves the counters unchanged. A counter that reaches 0xFFFF stays there until it is cleared, so a read of 0xFFFF
+means at least 65,535 events since the last clear or reset. With no descriptor queued or running, SPS below 0x055556 (m
+= 1) and ``smp_valid`` high in every cycle, the miss header of a late descriptor is counted by HEADERS and MISSES at the
+10th ``clk_smp`` edge after the edge that takes the descriptor (the 47th in releases 1.2 to 1.8, whose scheduler
+expanded its taps first). Software that reads the counters once per frame and then writes CTRL with CLEAR_COUNTS loses
+only the events counted between the read and the clear; writing the clear together with the enable it already holds
+keeps the block running.
 
 CLEAR_COUNTS and the saturation come with release 1.3. In release 1.2 bit 1 of CTRL was ignored on write, the
 counters wrapped from 0xFFFF to 0x0000, and only ``rst_smp_n`` cleared them.
@@ -1177,9 +1193,9 @@ Verification. The patched bench (PEAK after every search of every run, the reads
 saturation and ABORTS at the clearing edge) runs on the RTL, the synthesized netlist and the routed netlist.
 Synthesis is checked for equivalence with the patched RTL. Scan shift through every chain, the scan chain
 description, four-state reset, the timing loop, the floorplan check and the hand-off checks are release 1.5's. The
-MISSES saturation run takes about 2.56 million ``clk_smp`` cycles and cannot be shortened, so its time on the routed
-netlist was measured inside sign-off's own gate simulation from every start, and the configuration's patience
-covers the slowest start by half again (runs/compact_peak.rst).
+MISSES saturation run lasts about 2.6 million ``clk_smp`` cycles, since its case allows 40 cycles for each of its
+65,539 late descriptors, so its time on the routed netlist was measured inside sign-off's own gate simulation from
+every start, and the configuration's patience covers the slowest start by half again (runs/compact_peak.rst).
 
 Unchanged. Every target is the base grade's and the derivative's (section Compact derivative, Unchanged), with the
 die at most 3,000,000 um2.
@@ -1192,3 +1208,8 @@ same plan and two changes of the layout settings. scan_clk is balanced over ever
 and peak logic, the tracker control and the scheduler deep into that channel, and their wires overflowed its north
 mouth by some hundreds of tracks on most placement draws (runs/release18.rst). Release 1.7's layout stays as it was
 released, at its own commit.
+
+Release 1.9. The late judgement of section Descriptor covers every state of the correlator, with the tap unit's
+remaining cycles when the correlator is idle (compact_peak/rtl.patch), and the design is laid out anew in the same
+slot with release 1.8's plan and settings (runs/release19.rst). Release 1.8's layout stays as it was released, at its
+own commit.

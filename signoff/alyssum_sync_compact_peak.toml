@@ -1,10 +1,10 @@
 # The compact derivative respun with release 1.6's PEAK register in its RTL and the mends of compact_peak/*.patch
-# (release 1.8): release 1.3's RTL with the PEAK patch and the mends, synthesized anew and laid out in new base layers
+# (release 1.9): release 1.3's RTL with the PEAK patch and the mends, synthesized anew and laid out in new base layers
 # in release 1.5's slot
 include = ["signoff/alyssum_sync_compact.limits.toml", "signoff/alyssum_sync.design.toml"]
 design = "compact_peak/design.json"
-# The wrap run saturates MISSES with 65,539 late descriptors, about 2.56 million clk_smp cycles, and cannot be
-# shortened. In sign-off's own gate simulation of the respin's routed netlist it took 2,023 to 2,059 s from the four
+# The wrap run saturates MISSES with 65,539 late descriptors and lasts about 2.6 million clk_smp cycles, 40 for each
+# of them. In sign-off's own gate simulation of the respin's routed netlist it took 2,023 to 2,059 s from the four
 # starts (runs/compact_peak.rst), against a time-out of 20 minutes. Patience 3 gives 60 minutes, which covers the
 # slowest start by half again (51.5 minutes); it multiplies every other check's time-out too.
 patience = 3
