@@ -70,16 +70,16 @@ alyssum_sync_compact_eco,synth_cells,55044
 alyssum_sync_compact_eco,timed_endpoints,49279
 alyssum_sync_compact_eco,wire_length_um,3.29295e+06
 alyssum_sync_compact_peak,bench_burst_mbaud,76.19
-alyssum_sync_compact_peak,cell_area_um2,851226
+alyssum_sync_compact_peak,cell_area_um2,839291
 alyssum_sync_compact_peak,core_area_um2,2.77887e+06
 alyssum_sync_compact_peak,die_area_um2,2.99954e+06
-alyssum_sync_compact_peak,excepted_endpoints,2722
+alyssum_sync_compact_peak,excepted_endpoints,2736
 alyssum_sync_compact_peak,exceptions,20
-alyssum_sync_compact_peak,hold_slack_ns,0.047479
+alyssum_sync_compact_peak,hold_slack_ns,0.067378
 alyssum_sync_compact_peak,max_delays_ns,64.404
 alyssum_sync_compact_peak,period_ns,12.5
-alyssum_sync_compact_peak,power_mw,91.9863
-alyssum_sync_compact_peak,setup_slack_ns,0.2972
-alyssum_sync_compact_peak,synth_cells,58382
-alyssum_sync_compact_peak,timed_endpoints,49449
-alyssum_sync_compact_peak,wire_length_um,3.44643e+06
+alyssum_sync_compact_peak,power_mw,91.2113
+alyssum_sync_compact_peak,setup_slack_ns,0.236095
+alyssum_sync_compact_peak,synth_cells,59269
+alyssum_sync_compact_peak,timed_endpoints,49457
+alyssum_sync_compact_peak,wire_length_um,3.41242e+06
