@@ -12,13 +12,72 @@ made from the same build. Release 1.2 (commit c999f53, runs/release.rst) has thi
 826898f) and 1.0 (commit 881c206) had earlier layouts with the same outline; 1.0 also had other pin positions on the
 north edge.
 
+Release 1.9
+-----------
+
+Release 1.9 is release 1.8 with the late judgement of queued descriptors extended to every state of the correlator,
+laid out anew in the same slot with release 1.8's settings and signed off as ``alyssum_sync_compact_peak``; it
+replaces release 1.8 for every top. ``make compact-peak-handoff`` writes its views into ``build/compact_peak/handoff``
+under the same file names as release 1.8's. Figures below are from its release run (runs/release.rst, Release 1.9;
+runs/release19.rst).
+
+What stays the same for the top: the ports, their directions and budgets, the pin shapes, pin order and outline of
+release 1.5 (frozen against its routed DEF), the six macros at release 1.5's places, the met5 supply straps, every
+clock, mode and port budget, the register map and PEAK, and the headers, sequence numbers and their order.
+
+What differs at the ports: a descriptor that the correlator would answer late is marked in every state of the
+correlator, not only while it holds a search. A late descriptor taken with the block idle therefore has its miss
+header counted at the 10th ``clk_smp`` edge after its take at m = 1 (the 47th in release 1.8), and one with the
+minimum lead is searched whatever late descriptors were queued ahead of it (doc/plan.rst, Descriptor, and Register
+map, Event counters). With the block idle and ``smp_valid`` high in every cycle, the same descriptors are answered
+late as in release 1.8; while ``smp_valid`` is low, a descriptor whose warm-up point lies within 48 sample cycles of
+the filter input may be answered late where release 1.8 would have searched it.
+
+What differs in the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.9
+     - release 1.8
+   * - masks
+     - new base layers and metals below met5
+     - as released
+   * - cells
+     - 59,269 synthesized; 71,309 placed besides taps, decap and fill, hold buffers and spare cells among them
+     - 58,382 synthesized; 70,905 placed
+   * - scan chains
+     - 11,510 flip-flops in chains of 1,438 or 1,439 with 7 lockup latches, in a new order; release 1.9's
+       ``alyssum_sync_scan.json`` must be used
+     - the same counts in release 1.8's order
+   * - scan_clk skew in shift mode over all sinks, ss / tt / ff
+     - 0.551 / 0.252 / 0.149 ns
+     - 0.467 / 0.185 / 0.127 ns
+   * - hold buffers in the final netlist
+     - 216 cells, 1,363.8 um2, 0.16% of 839,291.2 um2
+     - 254 cells, 1,391.3 um2, 0.16% of 851,226.4 um2
+   * - spare cells
+     - 975 in 75 groups at new places (runs/compact_peak_spares.csv)
+     - 962 in 74 groups
+   * - timing views
+     - its own Liberty, netlists and SPEF
+     - as released
+
+Insertion delay and skew of each domain, functional mode (ns), from ``make compact-peak-checks``: ``clk_smp`` 3.021,
+0.520 / 1.673, 0.252 / 1.119, 0.149 at ss / tt / ff; ``clk_fec`` 1.167, 0.056 at ss; ``clk_ahb`` 1.178, 0.129 at
+ss. Sign-off reads the worst setup at func ss as 0.236 ns and the worst hold, at func ff and shift ff, as 0.067 ns
+(from ``ahb_hwdata`` into the bus side's write-data register), with the removal of ``rst_ahb_n``'s synchronizer at
+0.123 ns at ff. The block's static IR drop is 0.12% (2.17 mV) on VPWR, so the top may add up to 1.88% at the block's
+met5 pins.
+
 Release 1.8
 -----------
 
-Release 1.8 is release 1.7's respin with the RTL mended in three places and laid out anew in the same slot, signed
-off as ``alyssum_sync_compact_peak``; it replaces release 1.7 for every top. ``make compact-peak-handoff`` writes its
-views into ``build/compact_peak/handoff`` under the same file names as release 1.7's. Figures below are from its
-release run (runs/release.rst, Release 1.8; runs/release18.rst).
+Release 1.8 is release 1.7's respin with the RTL mended in three places and laid out anew in the same slot, signed off
+as ``alyssum_sync_compact_peak``; it replaced release 1.7 for every top, and release 1.9 replaces it. ``make
+compact-peak-handoff`` writes its views into ``build/compact_peak/handoff`` under the same file names as release 1.7's.
+Figures below are from its release run (runs/release.rst, Release 1.8; runs/release18.rst).
 
 What stays the same for the top: the ports, their directions and budgets, the pin shapes, pin order and outline of
 release 1.5 (frozen against its routed DEF), the six macros at release 1.5's places, the met5 supply straps, every

@@ -1,6 +1,66 @@
 Releases
 ========
 
+Release 1.9
+-----------
+
+Release 1.9 is release 1.8 with the late judgement of queued descriptors extended to every state of the correlator,
+laid out anew in release 1.5's slot with release 1.8's settings (runs/release19.rst). It holds one design; release
+1.8's layout is outside its build and is rebuilt at 932f26e. Its release run is one ``make signoff`` in one fresh
+clone.
+
+The release run used a fresh clone of 9dca3cc with an empty build folder (2026-12-23, 04:01 to 06:31), on a machine
+of 15 cores and 47 GB:
+
+- ``make compact-peak-final THREADS=8 BACKEND_THREADS=8`` (8 min, 04:01 to 04:09): release 1.2's floorplan, release
+  1.5's layout (its slot) and release 1.9 to their final views. The routed DEF and final netlist equal the working
+  build's (sha256 745c7e0e... and 7d263b88...); ``make final gds final_timing`` with the same threads then built
+  release 1.2 (4 min);
+- a record sign-off there, before the clone was moved beside the project's folder, where the lock is compared, gave
+  SIGNOFF PASS with 29 passed and the lock not compared; its mutant draw left survivor 0, for which a650cd1 adds the
+  boundary descriptors (runs/release19.rst, Mutants);
+- after a650cd1 and 474582e were pulled into the clone (the source copy was made again; synthesis gave the same
+  netlist, so no layout stage ran again), the sign-off record, ``signoff run signoff/alyssum_sync_compact_peak.toml
+  --record -j 8`` (33 min, 04:57 to 05:31): SIGNOFF PASS, 30 passed, committed as 55ec5a7 (runs/signoff.csv);
+- after 55ec5a7 was pulled into the clone, ``make signoff THREADS=8 BACKEND_THREADS=8 SIGNOFF_FLAGS=--release`` (58
+  min, 05:33 to 06:31): the sign-off with the release bars (35 min), then ``make compact-peak-checks
+  compact-peak-handoff`` (23 min), then ``make released-digests``.
+
+The sign-off with the release bars:
+
+::
+
+    PASS  ir           2 of 2 items passed, 598 s
+    PASS  lvs          11 of 11 items passed, 735 s
+    PASS  rtl          7 of 7 items passed, 973 s
+    PASS  mutants      12 of 12 items passed, 1025 s
+    PASS  drc          3 of 3 items passed, 1247 s
+    PASS  gatesim      24 of 24 items passed, 2075 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS alyssum_sync_compact_peak: 31 passed; not applicable: rebuilt, levels, faults
+
+Its own checks all passed: ``make clocks`` in both modes (clk_smp 3.021 ns at ss with 0.520 ns skew; scan_clk's
+skew over 11,679 sinks 0.551, 0.252 and 0.149 ns at ss, tt and ff; hold buffers 216 cells, 0.16%) and ``make
+clocks-bad`` failing at every corner as it must, the flow checks in both modes, the floorplan check with the slot and
+its broken copy with FIFO lo moved failing, reset-x (4,825 output samples known), the scan chain description and the
+shift through the eight chains on the routed netlist (11,510 flip-flops, 7 lockup latches, 1,951 shifts), the timing
+loop (8 stages, limit 8) and its broken input failing with 9, reset timing at ss, tt and ff, the hand-off views with
+the plain, Liberty and timing checks (six scenes) and each broken input failing, the twelve bench runs on the timing
+netlist (435 s, the wrap run 381 s) with the broken workload run failing, the spare list (975 cells in 75 groups)
+against the routed DEF and runs/compact_peak_spares.csv with its broken copy failing, and the spare reach.
+
+The digest check:
+
+::
+
+    pass  release-1.2: build/flow/final/alyssum_sync.def equals the release run of 9d81ffc's
+    pass  release-1.2: build/flow/final/alyssum_sync.v equals the release run of 9d81ffc's
+    pass  compact-1.5: build/compact/flow/final/alyssum_sync.def equals the release run of b5dda95's
+    pass  compact-1.5: build/compact/flow/final/alyssum_sync.v equals the release run of b5dda95's
+    released digests: 4 of 4 files equal
+    released-digests-bad: failed as expected on the changed netlist
+
 Release 1.8
 -----------
 

@@ -278,6 +278,17 @@ Runs
      - 0
      - 853,271, no cell added; SIGNOFF FAIL, 27 passed (slew 331 pins at ss, worst 5.668 ns; load 9 pins; setup;
        the wrap run on the routed netlist); 228 spare cells used, 337 nets rerouted
+   * - `release19 <release19.rst>`_ (release 1.9)
+     - mended sources synthesized, the layout in release 1.5's slot with release 1.8's settings to final views and
+       GDS; bench runs on release 1.8's and 1.9's RTL, a probe of 736 single descriptors, checks, hand-off views,
+       whole sign-off with --record
+     - func ss 0.236, tt 3.776, ff 4.470; shift ss 15.707 (sign-off); func ss 0.118 (flow)
+     - 0.00
+     - func 0.353 / 0.152 / 0.067, shift 0.307 / 0.171 / 0.067 (ss / tt / ff); removal 0.123 at ff
+     - 158 at global route, 134 after its repairs, none after detailed route
+     - 0
+     - 839,291 in 2,999,538 um2 of die; SIGNOFF PASS, 30 passed; clk_smp skew 0.520 ns, scan_clk 0.551 ns at ss;
+       hold cells 0.16%; 975 spare cells
    * - `release18 <release18.rst>`_ (release 1.8)
      - mended sources synthesized, the layout in release 1.5's slot to final views and GDS; trials with and without
        the channel's pocket, checks, hand-off views, whole sign-off with --record
@@ -298,6 +309,16 @@ Runs
      - 0
      - 850,897 in 2,999,538 um2 of die; SIGNOFF PASS, 30 passed; clk_smp 2.991 ns at ss, skew 0.331 ns; hold cells
        0.26%; 962 spare cells
+   * - `release <release.rst>`_ (1.9)
+     - fresh clone of 9dca3cc: ``make compact-peak-final``, record at 474582e committed as 55ec5a7, then ``make
+       signoff SIGNOFF_FLAGS=--release`` there
+     - as release19
+     - 0.00
+     - 0.067 (func ff and shift ff)
+     - as release19
+     - 0
+     - SIGNOFF PASS for release 1.9, 31 passed with the record; every own check passed; 4 of 4 released digests
+       equal; release 1.9
    * - `release <release.rst>`_ (1.8)
      - fresh clone of 01bb30c: ``make compact-peak-final``, record at 932f26e, then ``make signoff
        SIGNOFF_FLAGS=--release`` there
