@@ -146,9 +146,10 @@ samples, lies (modulo 2^16)
 Each case is one in which the correlator would answer the descriptor late. No taps are expanded for a marked
 descriptor, so the tap unit prepares the next one meanwhile, and the correlator answers a marked descriptor with the
 late miss header in the cycle after it takes it. A late answer thus takes two cycles of the correlator. With the
-block idle and ``smp_valid`` high in every cycle a descriptor is marked exactly when it would turn late in WAIT, so
-each late descriptor ahead of another delays that one's taps by about two cycles, and a descriptor with the minimum
-lead and no search or waiting result ahead of it is searched whatever late descriptors were queued before it. The
+block idle and ``smp_valid`` high in every cycle a descriptor is marked exactly when it would turn late in WAIT,
+within m cycles of the start of its judgement, so each late descriptor ahead of another delays that one's taps by at
+most about m + 2 cycles, and a descriptor with the minimum lead and no search or waiting result ahead of it is
+searched whatever late descriptors were queued before it. The
 filter input stands while ``smp_valid`` is low, so a descriptor marked in such a stretch, whose warm-up point then
 lies within 48 sample cycles of the filter input, may be one whose search could still have begun. After six or more
 late descriptors in a row a descriptor at exactly the minimum spacing can itself turn late.

@@ -1,10 +1,11 @@
 Release 1.9: late judgement in every correlator state
 =====================================================
 
-Release 1.9 mends one defect of release 1.8's RTL and lays the mended design out anew in release 1.5's slot with
-release 1.8's plan and settings. Its sources are release 1.6's patched copy with ``compact_peak/rtl.patch`` and
-``compact_peak/bench.patch`` on top (commits 9dca3cc and a650cd1); the cases are generated again in the copy by the patched model.
-The layout is made by the release's stage scripts with the settings of flow/compact_peak.mk under build/compact_peak.
+Release 1.9 mends one defect of release 1.8's RTL and lays the mended design out anew in release 1.5's slot with release
+1.8's plan and settings. Its sources are release 1.6's patched copy with ``compact_peak/rtl.patch`` and
+``compact_peak/bench.patch`` on top (commits 9dca3cc and a650cd1); the cases are generated again in the copy by the
+patched model. The layout is made by the release's stage scripts with the settings of flow/compact_peak.mk under
+build/compact_peak.
 
 .. image:: compact_peak.png
    :width: 640
@@ -76,8 +77,10 @@ What the tests tell apart:
   their own, each expecting a late header and reporting a threshold miss where the descriptor was searched. The
   verdicts agree in all 736, and both kinds occur at each setting (the largest late start 49, 51, 49 and 63 cycles,
   the smallest searched 50, 51, 47 and 61). With the block idle and a sample in every cycle the new judgement thus
-  marks exactly the descriptors that release 1.8 answered late from WAIT, and no searchable one. The probe's case
-  and script were made for this run in a scratch folder and are not part of the bench.
+  marks no descriptor that release 1.8 searched. That the late ones are marked before their taps are expanded,
+  rather than answered from WAIT, the probe does not show; the located trials show it at m = 1 for starts of 3 to
+  31 cycles, and ``sps5p3`` at m = 4 for start 0. The probe's case and script were made for this run in a scratch
+  folder and are not part of the bench.
 
 The located trials aim their CTRL writes from 3 edges before the count to 4 after it, but a write needs 7 edges
 from its launch, which now comes after the descriptor is taken and only 10 edges before the count; the writes land
@@ -100,7 +103,7 @@ and 7d263b88...).
      - release 1.9
      - release 1.8
    * - synthesized cells
-     - 59,275 (11,510 registers)
+     - 59,269 (11,510 registers)
      - 58,382
    * - placed cells with spares, at the spare stage
      - 68,286, 975 spare cells in 75 groups
