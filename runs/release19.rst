@@ -71,6 +71,10 @@ What the tests tell apart:
   (the tap unit's cycles set to 0), so it shows only that late descriptors are marked at all. The located trials of
   ``search`` fail on that copy, at trial 11 (start 11): there a descriptor is marked only once its warm-up start has
   passed the filter input, and its miss header comes later than the 10th edge.
+- In the first of the appended ``sps5p3`` scenarios (m = 4), traced at the scheduler, the three late descriptors,
+  taken at edges 0 to 2, are marked at edges 3, 5 and 7 and taken by the correlator at 4, 6 and 8; the tap unit
+  starts on the descriptor with the minimum lead (taken at edge 3) at edge 8, and the correlator takes it with its
+  taps at edge 46 and searches it.
 - A probe compared release 1.8's and release 1.9's verdict for one descriptor taken with the block idle, for every
   start from 25 to 70 cycles, taken at each of four phases of the decimated index, at SPS 0x043333 (m = 1) and
   0x080000 (m = 2) with WIN 2 and at SPS 0x0E1BC0 (m = 4) with WIN 0 and WIN 3: 736 runs of the bench with a case of
