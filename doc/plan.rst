@@ -230,8 +230,9 @@ is at least 1. The accumulate, decision and lane-offset update close in one cycl
 as four copies, each driving four of the resampler's sixteen multipliers.
 
 Resampler. The four taps w[lane offset] to w[lane offset + 3] feed a cubic interpolator and its derivative, with
-coefficients from a table of 32 phases of mu. The resampler runs one cycle behind the NCO, so its taps always lie
-in the last eight samples.
+coefficients from a table of 32 phases of mu. The derivative's four coefficients sum to zero at every phase, so four
+equal taps give a derivative of exactly zero and no timing error. The resampler runs one cycle behind the NCO, so its
+taps always lie in the last eight samples.
 
 Timing loop. The detector forms ``e = Re(conj(a) * z')``, where z' is the derotated derivative and a is the known
 symbol or the decision. A PI filter turns e into the loop correction. The longest register path from the resampler
