@@ -194,3 +194,41 @@ Verilator, and the same counts in the four-state simulator):
 At 11.904 ns release 1.3's bench lands no clear at the count and one write without CLEAR_COUNTS, of 24 trials, and
 fails there. The patched bench with the three clk_ahb edges left out of its aim lands every clear after the count and
 fails ``trial_totals`` at both periods.
+
+Release 1.9: a fault in the derivative's table
+----------------------------------------------
+
+A one-line fault in ``rtl/trk_resamp.sv``, line 154, passed release 1.9's twelve bench runs: the case item ``5'd18:
+outer_slope = 8'sd20`` written as ``5'd17``. With two items for phase 17 the first holds, and phase 18 takes the
+default, 43. The outer slope of phase 18 weighs tap -1 at mu = 18 and tap 2 at mu = 13, so at those two phases the
+derivative's coefficients sum to 23/256 instead of zero (doc/plan.rst, Tracker, Resampler), and the timing error
+gains a term from the outer sample that pushes the position forward at mu = 18 and back at mu = 13. By that
+arithmetic, where the symbols' phases run through every mu the two pushes come equally often and cancel, and where
+they stand at one phase a push moves mu only to phase 19 or 12, which has the same four upper bits in the symbol
+word; no run was made to measure either.
+
+The test (``compact_peak/bench.patch``, commit 405c079) appends a burst to ``tloop``: no noise, SPS 5.03, 40 random
+data symbols and then 400 symbols of +1+j at amplitude 31.58, under which every sample is 32+32j, so that each
+symbol's mu lies about one phase beyond the last one's. Equal taps give a zero derivative at every phase, so the
+timing error there is zero and the loop holds its position whatever its gains. A write of TLOOP = 0x00, the largest
+gains, reaches the timing loop at the burst's 200th strobe, 80 symbols into the constant run (a probe of the run,
+not part of the bench), and mu is judged within 2 sixteenths of each symbol's peak for the whole burst. The burst's
+data come from a generator of their own, so the case's other eleven bursts and their stimulus are as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``make signoff-compact-peak-function`` (lock, design, bench) at 405c079
+   * - release 1.9's
+     - PASS, bench 18 of 18 items; over the new burst mu is within 1 sixteenth of each peak (a probe of the same
+       case in Verilator: 272 symbols at 0, 180 at +1, 4 at -1)
+   * - with the fault
+     - FAIL, bench 17 of 18 items: ``tloop``, ``record 11 word 141: symbol 071e3215 (last 0 unique 0 slip 0 mu 7 Q
+       483 I 533) is symbol 140, whose peak lies at 2.635 samples modulo 4: mu 10 expected``, four symbols after the
+       new gains reach the loop
+
+``tloop`` alone in the four-state simulator gives the same verdicts and the same failing word. Release 1.2's bench
+(``tb/``, ``model/``, ``tests/cases``), which CI's sign-off of release 1.2's sources runs, does not have the burst:
+its twelve runs pass with the fault (``make bench`` in Verilator). The gate-level bench of release 1.9's routed
+netlist was not run with the new burst, and sign-off's mutant draw was not run again.
